@@ -4,9 +4,13 @@ source [file join $constraints segfind_func.sdc]
 
 # SCAN ENABLE
 # The flow leaves scan_en free, so that it gets a port buffer and a timed fanout tree. Sign-off holds it in each mode.
+# It is given the whole core cycle, a quarter of the shift cycle, and the fabric chain is left to
+# the shift mode, which times it at 40 ns.
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$core -min 0.0 [get_ports scan_en]
-set_input_delay {*}$core -max 3.75 [get_ports scan_en]
+set_input_delay {*}$core -max 0.0 [get_ports scan_en]
+# Scan enable to the fabric registers only changes between shift and capture, never in a fabric cycle.
+set_false_path -from [get_ports scan_en] -to [get_clocks fabric_clk]
 
 # SRAM CLOCK LEAD
 # The tree schedules the SRAM clock pins about 1.0 ns ahead of the registers around them. Until it is

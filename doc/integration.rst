@@ -78,7 +78,14 @@ sg13g2_buf_4 driver and 10 fF of load, 25 fF on the AHB and fabric reset ports.
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps, running east to west, where the chip's
-TopMetal2 grid lands. TopMetal2 belongs to the chip and the block draws nothing on it. The static
-drop limit of 3% per rail is shared between the chip's grid and the block's, because their drops
-add.
+The block's supply pins are its TopMetal1 straps, 4 um wide, running north to south at a pitch
+of 40 um per net. The chip's TopMetal2 grid lands on them. TopMetal2 belongs to the chip and the
+block draws nothing on it. The static drop limit of 3% per rail is shared between the chip's grid
+and the block's, because their drops add.
+
+The block's own drop is judged with feed points that stand for the chip's grid. We take its
+TopMetal2 straps to run east to west, a VDD and a VSS strap in every 200 um of height (VDD at 75 um
+above the core's south edge, VSS at 175 um), each joined by a via array to every TopMetal1 strap of
+its net that it crosses. That gives five VDD and four VSS landing rows on 96 and 97 straps, written
+into the sign-off configuration from the floorplan (``make power-sources``). A chip grid with
+fewer landings raises the block's share of the drop, so the integrator must land at least these.

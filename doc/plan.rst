@@ -212,7 +212,7 @@ Floorplan
 
 Utilization counts standard-cell area at the floorplan, with scan flops in, over core area less
 macro area. Only this definition gives the requirements' own step from 50% to 54% for 8% more
-logic. The tools count the macros too, which gives 73% for the same outline, and both figures are
+logic. The tools count the macros too, which gives 70% for the same outline, and both figures are
 reported.
 
 .. list-table::
@@ -239,12 +239,14 @@ reported.
      -
      - 1.497
 
-The plan's estimate of 31,000 cells at about 22 um2 gave 0.70 mm2 and a core of 3,440 x 860 um.
-The first synthesis measured 0.91 mm2 of cells, which scan flops raise to about 1.05 mm2 (15 um2
-more for each of 10,400 flops). At 50% that needs 2.1 mm2 of free area, and with 1.497 mm2 of
-macros a core of 3.6 mm2, or 3,800 x 945 um at 4:1. The floorplan check measured 53.5% at the
-floorplan, because the flow's own buffers and ties come on top. The outline is fixed at RTL freeze
-and is then kept for the final revision.
+The plan's estimate of 31,000 cells at about 22 um2 gave 0.70 mm2 and a core of 3,440 x 860 um,
+which did not place. The outline is therefore set from the standard-cell area measured at the
+floorplan, with scan flops and tie cells in: 1,119,282 um2 in 63,324 cells (run r06). At 50% that
+needs 2.239 mm2 of free area, and with 1.497 mm2 of macros a core of 3.735 mm2, or
+3,865.6 x 966.4 um at 4:1. On the site grid (0.48 um) and the rows (3.78 um) the core is
+3,865.92 x 967.68 um, 8,054 sites by 256 rows, which gives 49.9%. The die is 3,886 x 990 um and
+leaves 10 um around the core. The outline is kept for the final revision, whose 8% more logic
+starts near 54%.
 
 * Hit banks are turned (220 um wide, 685 um tall) and stand in facing pairs, pins towards a shared
   channel of about 60 um. Banks 0 to 3 form the west group and banks 4 to 7 the east group, each

@@ -1,4 +1,4 @@
-include = "signoff/segfind.limits.toml"
+include = ["signoff/segfind.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
