@@ -36,12 +36,12 @@ reason = "scan flops are swapped and stitched by placement after synthesis"
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_slave.req_reg", "u_bridge_core.ack_reg", "u_bridge_core.in_reset"]
+from = ["u_ahb_slave.req", "u_bridge_core.ack", "u_bridge_core.in_reset"]
 reason = "four-phase request and acknowledge of the bridge, and the core-reset flag"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_slave.addr_reg*", "u_ahb_slave.wdata_reg*", "u_ahb_slave.write_reg", "u_bridge_core.rdata_reg*", "u_bridge_core.error_reg"]
+from = ["u_ahb_slave.req_addr", "u_ahb_slave.req_wdata", "u_ahb_slave.req_write", "u_bridge_core.resp_rdata", "u_bridge_core.resp_error"]
 reason = "held stable while the request or acknowledge is up, and sampled only after the synchronized handshake"
 
 # SCAN PORT BUDGETS
