@@ -69,7 +69,8 @@
       "+test=wrap",
       "+test=core_reset +seed=3",
       "+test=fabric_reset +seed=4",
-      "+test=both_resets +seed=5"
+      "+test=both_resets +seed=5",
+      "+test=bank_conflict"
     ]
   },
   "spec": "doc/interface.rst",

@@ -435,8 +435,11 @@ Each lane may request any hit bank in any cycle. Each bank grants its read port 
 cycle, with rotating priority among the lanes and the fan-out last. A lane read is also refused when
 the hit write port writes the same address of that bank in the same cycle, because the macro has no
 protection for it. A refused lane read counts in BANK_REFUSED. A refused fan-out read is repeated
-without being counted. Which lane wins a conflict is free, and the result of every branch is the
-same whatever the order, only later.
+without being counted. The priority rotates with every grant. The lanes after the one that the
+bank granted last come first, in lane order and wrapping round. So when two lanes read one bank, a
+lane that is refused in favour of the other is granted that bank before the other can win a
+conflict with it there again. The result of every branch is the same whatever the order, only
+later.
 
 Ranking
 -------
@@ -665,7 +668,7 @@ Where requests meet
    * - Case
      - Outcome
    * - Two lanes read one bank in a cycle
-     - One is granted by rotating priority, the others are refused, counted and replayed
+     - One is granted by rotating priority (see Crossbar), the others are refused, counted and replayed
    * - A lane reads the address that the write port writes in that cycle
      - Refused, counted and replayed
    * - The fan-out and a lane read one bank

@@ -2399,6 +2399,84 @@ module segfind_tb;
       resume_and_settle("both resets released together");
     endtask
 
+    // bank conflicts
+    // DRIFT_MAX of 32 keeps drift radii to a few units, and CELL_MARGIN at its maximum puts almost every prediction
+    // near a cell edge. The loaded lane takes three seeds of layers 4 and 5 at a crossing just before a time-bin
+    // edge, whose branches read bank 0 last, four passes each. The light lane then takes one seed at cell 0 of
+    // layers 1 and 2, both hits at the start of a crossing clear of a bin edge, so its four branches are alike and
+    // of exact slope. They read the middle of cell 1 in bank 0 once and find every other layer outside the
+    // chamber. So every refused read of a round is a conflict on bank 0 against one of the light lane's four reads.
+    task conflict_round(input int loaded, input int light, input int gap, output int refused);
+      hit_word_t word;
+      int        crossing, issued, counted;
+      bit [31:0] status;
+
+      reg_write(REG_COUNTERS + 16'(4 * C_BANK_REFUSED), 0);
+      read_counter(C_SEEDS_ISSUED, issued);
+      set_register(REG_LANE_EN, 1 << loaded);
+      crossing = crossing_now + 1;
+      while ((crossing & 63) != 63) crossing++;
+      wait_crossing(crossing);
+      for (int index = 0; index < 3; index++) begin
+        word = '0;
+        word.valid    = 8'b0011_0000;
+        word.cells[4] = 7'(40 + 10 * index);
+        word.cells[5] = 7'(40 + 10 * index);
+        word.tm[4]    = 17'(crossing * 32 + 16);
+        word.tm[5]    = 17'(crossing * 32 + 16);
+        push_word(word);
+      end
+
+      // lane change once the loaded lane holds all three seeds
+      wait_crossing(crossing + (model.release_delay & 'h7f) + 15);
+      read_counter(C_SEEDS_ISSUED, counted);
+      reg_read(REG_STATUS, status);
+      if (counted != issued + 3 || status[loaded] !== 1'b0)
+        fail($sformatf("bench timing: lane %0d holds %0d of the three seeds", loaded, counted - issued));
+      set_register(REG_LANE_EN, 1 << light);
+
+      crossing += gap;
+      if (crossing_now >= crossing) fail("bench timing: light seed after its crossing");
+      wait_crossing(crossing);
+      word = '0;
+      word.valid = 8'b0000_0110;
+      word.tm[1] = 17'(crossing * 32);
+      word.tm[2] = 17'(crossing * 32);
+      push_word(word);
+      wait_crossing(crossing + (model.release_delay & 'h7f) + 4);
+      wait_lanes_idle();
+      read_counter(C_BANK_REFUSED, refused);
+    endtask
+
+    // Between two lanes the light lane is refused at most once per grant, and the loaded lane only where the
+    // light lane wins, so a round refuses at most 8 reads. A lane that always wins gives 12 and more.
+    task test_bank_conflict();
+      int gaps[3] = '{76, 80, 84};
+      int refused, met = 0, most = 0;
+
+      start_up(1);
+      set_register(REG_DRIFT_MAX, 32);
+      set_register(REG_CELL_MARGIN, 127);
+      start_strobes(3, 0);
+      phase = "bank conflicts";
+      for (int loaded = 0; loaded < 2; loaded++)
+        foreach (gaps[i]) begin
+          conflict_round(loaded, 1 - loaded, gaps[i], refused);
+          if (refused > 8)
+            fail($sformatf("lane %0d loaded, lane %0d reads bank 0 four times at crossing offset %0d: %0d refused reads, %s",
+                           loaded, 1 - loaded, gaps[i], refused, "more than 8"));
+          if (refused > 0) met++;
+          if (refused > most) most = refused;
+        end
+      if (met == 0) fail("bench timing: the two lanes never met on bank 0");
+      set_register(REG_LANE_EN, lane_mask);
+      restore_registers();
+      settle("bank conflicts");
+      check_counters("bank conflicts");
+      note($sformatf("case two lanes on bank 0, each lane loaded in turn: %0d of 6 rounds met, at most %0d refused reads",
+                     met, most));
+    endtask
+
   endclass
 
   // MAIN
@@ -2426,6 +2504,7 @@ module segfind_tb;
       "core_reset":   runner.test_core_reset();
       "fabric_reset": runner.test_fabric_reset();
       "both_resets":  runner.test_both_resets();
+      "bank_conflict": runner.test_bank_conflict();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
