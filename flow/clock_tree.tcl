@@ -87,7 +87,8 @@ foreach point $trunk_points {
 
 # BALANCED TREE
 # Root at the middle, a repeater halfway to each half's centre, then the half, quarter and tap
-# buffers. Every tap sees the same cells and the same wire length from the root.
+# buffers. Every tap sees the same cells and the same wire length from the root. A repeater stands
+# where a quarter buffer does, so it takes the row two above.
 set root [tree_buffer clktree_root $middle_x $tree_y]
 tree_load $root $net
 set root_net [tree_net clktree_root_net $root]
@@ -95,7 +96,7 @@ set root_net [tree_net clktree_root_net $root]
 set tap_nets {}
 foreach side {0 1} direction {-1 1} {
   set half_x [expr { $middle_x + $direction * 2 * $eighth }]
-  set repeater [tree_buffer clktree_repeater_$side [expr { ($middle_x + $half_x) / 2 }] $tree_y]
+  set repeater [tree_buffer clktree_repeater_$side [expr { ($middle_x + $half_x) / 2 }] [expr { $tree_y + 2 * $row_height }]]
   tree_load $repeater $root_net
   set repeater_net [tree_net clktree_repeater_${side}_net $repeater]
 

@@ -48,8 +48,10 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 # PLACEMENT
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PLACE_DENSITY_LB_ADDON = 0.15
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+# At the 50% outline the default spread the centre's logic thin, and the ranking's paths grew by
+# over 2 ns. Packing it as tightly as at the first outline (0.69) or a little more keeps them short.
+export PLACE_DENSITY_LB_ADDON = 0.40
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/post_global_place.tcl
 
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree too.

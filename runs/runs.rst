@@ -2,9 +2,9 @@ Run table
 =========
 
 Every run is at the slow corner (1.08 V, 125 C) with 5% derates and 250 ps of setup uncertainty,
-in mode func, with the flow's SDC (scan_en left free). Slack at placement is with ideal clocks.
-Overflow and DRC need global and detailed routing, which no run has reached yet. Run r04 is
-with the stock clock tree and propagated clocks.
+in mode func, with the flow's SDC (scan_en left free). Slack at placement is with ideal clocks,
+from the clock tree on with propagated clocks and placement parasitics, at global routing with
+its parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -55,6 +55,16 @@ with the stock clock tree and propagated clocks.
      - -1.06
      - -16.58
      - -0.58 (repair stopped)
+     - not run
+     - not run
+     - 3,800 x 945
+     - not recorded
+   * - r05 own clock tree (three trials)
+     - ``802bf18``
+     - clock tree (own trunk and taps), repair
+     - -0.08
+     - -0.27
+     - met at 0.03 ns margin
      - not run
      - not run
      - 3,800 x 945
