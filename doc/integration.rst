@@ -1,7 +1,7 @@
 Segment finder integration notes
 ================================
 
-``segfind`` is a hard block of about 31,000 cells and 13 SRAM macros in IHP SG13G2. It sits in a
+``segfind`` is a hard block of about 50,000 logic cells and 12 SRAM macros in IHP SG13G2. It sits in a
 4:1 strip between the TDC collector (south) and the link block (north), with the clock block and
 the slow-control hub reached over its west edge. These notes say what the chip must provide and
 what it gets back. The ports and registers are specified in the segment finder interface note.
@@ -9,8 +9,8 @@ what it gets back. The ports and registers are specified in the segment finder i
 Views
 -----
 
-The hand-off views come from the routed database, which does not exist yet. The Makefile target
-that writes them is still to be written, so the table below lists what will be handed over.
+The hand-off views will come from the routed database of run r06 and its successors. The Makefile
+target that writes them is still to be written, so the table below lists what will be handed over.
 
 .. list-table::
    :header-rows: 1

@@ -119,7 +119,9 @@ Ports
 Layer ``L`` of the hit word uses ``hit_valid[L]``, ``hit_cell[7L+6:7L]`` and
 ``hit_time[17L+16:17L]``. Segment word ``k`` uses ``seg_valid[k]`` and ``seg_data[40k+39:40k]``.
 Every input is sampled on the rising edge of its clock, and every output changes only after a
-rising edge of its clock. scan_en must be 0 in functional operation.
+rising edge of its clock. scan_en must be 0 in functional operation, and also while either reset
+is asserted, because every flop takes its data through the scan multiplexer and a reset with
+scan_en unknown leaves the registers unknown.
 
 Clocks and resets
 -----------------

@@ -193,12 +193,20 @@ core-reset flag, and the held address, data and response words, which are stable
 handshake is up. Each crossing is bounded by a maximum delay of one core period. The modes are
 ``func`` (scan_en 0) and ``shift`` (scan_en 1). Capture is timed as func.
 
-core_clk enters at the middle of the west edge. An unloaded trunk carries it to a root at the
-middle of the strip, and mirrored east and west legs run from there to the taps of each bank group,
-the centre and the west column, which agree within 100 ps at both corners. Port registers lie at
-both ends of the strip and must sit within 300 ps of the mean arrival. fabric_clk has a small tree
-in the west column. Clock gates (``clock_gate``, sg13g2_slgcp_1) sit on register banks with a
-natural enable, with scan_en on the test enable, and each gate's enable includes the local reset.
+core_clk enters at the middle of the west edge. An unloaded trunk of five repeaters carries it
+along the south band to a root at the middle of the strip, and a balanced binary tree of
+sg13g2_buf_16 runs from there to eight taps, one at the centre of each eighth of the strip. The
+tree's buffers are fixed in place, so every tap sees the same cells and wire from the root, and
+the taps agree within 100 ps at both corners. Below each tap the tool builds a local tree over the
+registers and clock gates of its eighth. The local trees differ in depth (the centre's, with the
+ranking's gated banks, is about 0.6 ns deeper), so buffers between each tap and its local tree
+bring every tree's mean register arrival to the latest one. The SRAM clock pins hang on those
+balanced nets ahead of the local trees, which gives them their lead. Port registers lie at both
+ends of the strip and must sit within 300 ps of the mean arrival. One that its local tree clocks
+early gets buffers on its own clock pin. fabric_clk has a small tree in the west column.
+
+Clock gates (``clock_gate``, sg13g2_slgcp_1) sit on register banks with a natural enable, with
+scan_en on the test enable, and each gate's enable includes the local reset.
 
 Scan
 ----
