@@ -69,3 +69,13 @@ its parasitics.
      - not run
      - 3,800 x 945
      - not recorded
+   * - r06 first full pass, 50% outline
+     - ``6cf7821``
+     - synthesis to GDS, whole sign-off run
+     - -1.008 (sign-off)
+     - -100.3 (sign-off)
+     - -0.090 (sign-off, one SRAM input)
+     - none (18 rounds)
+     - router clean; one antenna
+     - 3,865.92 x 967.68
+     - 1,255,966 (74,198 logic cells, routed)

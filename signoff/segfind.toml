@@ -65,3 +65,9 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.9]
 output_ns = [0.0, 3.3]
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ start a transfer alike, and IDLE and BUSY both get a zero-wait OKAY, so the slave reads only ahb_htrans[1]"
