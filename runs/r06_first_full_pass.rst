@@ -99,7 +99,8 @@ The whole ``signoff run`` (both modes, slow, typical and fast corners), excerpte
    * - antenna
      - one net at 206.77 against 200
    * - gatesim
-     - the final netlist fails from random starts seed1 and seed3 (seg_valid[0] at core edge 2)
+     - the final netlist failed from random starts seed1 and seed3 (seg_valid[0] at core edge 2);
+       passes after the bench fix below
    * - rtl
      - 7,382 of 9,330 registers differ, 1,306 without partner
    * - structure
@@ -117,3 +118,9 @@ chains, the four-state reset simulation passes, no shape lies on TopMetal2, the 
 86 ps (slow) and 54 ps (fast), four port registers sit up to 324 ps from the mean at the slow
 corner (over the plan's 300 ps), and 65 bins of 50 um are over 90% of their free area, worst 98.3%
 in the centre. Utilization is 56.0% by the plan's definition and 73.6% with macros.
+
+The gate-level failure was the bench's. From a random start the output register may hold a word
+at the first edges of the power-up reset, which the interface note allows (seg_valid is held at 0
+only from the second edge after the reset is sampled), but the bench expected 0 from the first.
+It now leaves the outputs unjudged until then, and ``signoff run --only gatesim`` passes 24 of 24
+runs on both netlists. The synthesised netlist had passed only because its random starts differed.

@@ -207,6 +207,7 @@ module segfind_tb;
   int        expect_crossing[longint];
   bit [81:0] optional_at[longint];           // sends under way when the core reset is first sampled
   longint    reset_sampled_edge = 0;         // first edge sampling core_rst_n low
+  longint    power_up_low_edge  = 0;         // first edge of all, sampling core_rst_n low
   bit        dropped_crossing[int];          // 12-bit crossings whose words the DUT must drop
   int        seg_sent_adjust = 0;
   bit [81:0] model_sent[int];                // by unwrapped crossing
@@ -219,6 +220,7 @@ module segfind_tb;
     core_edge++;
     if (!core_rst_n) begin
       release_edges   = 0;
+      if (!core_reset_seen) power_up_low_edge = core_edge;
       core_reset_seen = 1;
     end else release_edges++;
   end
@@ -341,6 +343,9 @@ module segfind_tb;
   function automatic void check_segments();
     bit [81:0] seen, wanted;
     if (!core_reset_seen) return;
+    // The state before the first reset is unknown, and the reset holds seg_valid at 0 only from the
+    // second edge after it is sampled.
+    if (core_resets == 0 && core_edge < power_up_low_edge + 2) return;
     seen   = {seg_valid, seg_data};
     wanted = expect_at.exists(core_edge) ? expect_at[core_edge] : '0;
     if ($isunknown(seen)) fail($sformatf("seg_valid/seg_data unknown after core edge %0d", core_edge));

@@ -41,7 +41,7 @@ since `29d3278`.
 | LVS | clean | passes (SRAMs as black boxes) | r06, `6cf7821` |
 | Static IR drop | 3% per rail | passes, fed at 868 points standing for the chip's grid | r06, `6cf7821` |
 | Netlist against RTL | equal | equiv passes (final against synthesised); rtl fails on register matching | r06, `6cf7821` |
-| Gate-level simulation | every run | synthesised netlist passes; final netlist fails from two random starts | r06, `6cf7821` |
+| Gate-level simulation | every run | every run passes on the synthesised and final netlists, from all starts, after the bench fix below | r06, this commit |
 | Lanes | 2 to 4, nearest 31,000 cells | LANES = 2 (50,042 logic cells; 56,700 with three) | r01, `34859a3` |
 | Sustained rate | 8,000 cycles per 1,000 seeds (three lanes), 12,000 with two | 14,267 | bench test=workload, `b209778` |
 | Utilization at the floorplan | 50% (cells over core less macros) | 49.9% (69.9% with macros); 56.0% and 73.6% routed | r06, `6cf7821` |
@@ -62,9 +62,7 @@ TopMetal2), each shown failing on a bad input.
 Open, each with its figure in `signoff/pending`: setup (-1.0 ns) and a single hold miss after
 routing, and the slew and capacitance misses, because nothing repairs the design after detailed
 routing yet (the next work is a scripted ECO on the routed database); one antenna at 3% over its
-ratio; the final netlist's gate-level runs from two random starts (a zero-delay race at a register
-whose clock pin carries useful-skew buffers is suspected, not shown); the rtl comparison's register
-matching; four port registers 24 ps over the plan's 300 ps; dense bins in the centre; the sustained
+ratio; the rtl comparison's register matching; four port registers 24 ps over the plan's 300 ps; dense bins in the centre; the sustained
 rate, which misses the two-lane target by 19% because of refused reads and the extra reads at cell
 and time-bin edges; the cell count, 60% over the estimate (runs/r01_synthesis.rst). Global routing
 sees no Metal5 track in one gcell column over each macro, for a reason not yet found, so every
