@@ -106,7 +106,9 @@ The whole ``signoff run`` (both modes, slow, typical and fast corners), excerpte
    * - structure
      - ahb_htrans[0] unread, listed under [[allow]] after the run
    * - drc
-     - still running when this record was written
+     - the kit's main rules pass in ``signoff run --only drc`` (1,290 s, extra rules left out as
+       at a release, now the configuration's setting); the whole run's drc, with the extra rules,
+       had run 55 minutes without ending when this record was written
 
 Static drop was 0.17% on VDD and 0.11% on VSS with the 868 feed points. The setup misses are
 paths that the flow saw with positive slack at global routing (+0.04 ns) and -0.42 ns after

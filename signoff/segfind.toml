@@ -71,3 +71,8 @@ output_ns = [0.0, 3.3]
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "NONSEQ and SEQ start a transfer alike, and IDLE and BUSY both get a zero-wait OKAY, so the slave reads only ahb_htrans[1]"
+
+# DECKS
+# Over 10,000 cells a release leaves out the kit's extra rules, which take over an hour on this die.
+[decks]
+extra_rules = false

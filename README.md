@@ -12,7 +12,9 @@ configuration, the gain tables and the counters. The block is flat, about 50,000
 ![Routed layout, run r06](runs/r06_route.png)
 
 The design is **not signed off**. It has been taken through clock tree, routing and GDS once
-(run r06), and the whole `signoff` run has been made on that layout. Every known miss is listed in
+(run r06), and the whole `signoff` run has been made on that layout. Every check of that run
+completed except drc, which was still in the kit's extra rules after 55 minutes when this was
+committed; the main rules pass in a run of their own. Every known miss is listed in
 `signoff/pending` with its figure.
 
 ## Outline and freeze
@@ -37,7 +39,7 @@ since `29d3278`.
 | Global route | no overflow | none, after 18 rounds | r06, `6cf7821` |
 | Routing, DRC of the router | clean | routing passes (no marker, open or short) | r06, `6cf7821` |
 | Antennas | clean | one net at ratio 206.77 against 200 | r06, `6cf7821` |
-| DRC | clean | not yet known: the check was still running when this was written | r06, `6cf7821` |
+| DRC | clean | the kit's main rules pass (`--only drc`, extra rules left out as at a release); the whole run's check with the extra rules was still running at this commit | r06, this commit | r06, `6cf7821` |
 | LVS | clean | passes (SRAMs as black boxes) | r06, `6cf7821` |
 | Static IR drop | 3% per rail | passes, fed at 868 points standing for the chip's grid | r06, `6cf7821` |
 | Netlist against RTL | equal | equiv passes (final against synthesised); rtl fails on register matching | r06, `6cf7821` |
