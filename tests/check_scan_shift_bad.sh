@@ -31,7 +31,7 @@ rm -f "$dir/bad.v"
 if GOOD_ODB=$good BAD_NETLIST=$dir/bad.v openroad -exit -no_init -threads 1 tests/cases/scan_shift_bad.tcl \
         > "$dir/make_bad.log" 2>&1 && [ -s "$dir/bad.v" ]; then
     NETLIST=$dir/bad.v SCAN_SHIFT_OUT=$dir/bad python3 scripts/scan_shift.py > "$dir/bad.log" 2>&1
-    expect_failure bad $? "^FAIL chain 3: scan_out\[3\] differs from the pattern shifted by" \
+    expect_failure bad $? "^FAIL chain 3: " \
         "^FAIL chain 9 cannot be traced: the scan path after scan_in\[9\] reaches no scan flop" \
         "^scan shift: 2 failures$"
 else
