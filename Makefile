@@ -1,10 +1,12 @@
 NUM_CORES ?= 8
 WORK_HOME := $(CURDIR)/build/segfind
 RESULTS := $(WORK_HOME)/results/ihp-sg13g2/segfind/base
+# The ECO variant: the routed base database repaired against the sign-off's parasitics.
+ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/segfind/eco
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
 SIGNOFF = signoff run signoff/segfind.toml -j $(NUM_CORES)
 
-.PHONY: synth floorplan place cts route final early test check-floorplan check-scan check-scan-shift check-reset-x \
+.PHONY: synth floorplan place cts route final parasitics-base eco early test check-floorplan check-scan check-scan-shift check-reset-x \
 	check-utilization check-top-metal check-clock-skew checks power-sources signoff image
 
 # FLOW STAGES
@@ -15,9 +17,50 @@ synth floorplan place cts route:
 final:
 	$(ORFS) finish
 
+# ECO ON THE ROUTED DATABASE
+# The sign-off extracts the base layout (its parasitics check only); flow/eco.tcl repairs it against
+# those SPEF files and routes what changed; the flow's final report and GDS steps then write the eco
+# variant's 6_final files, which the sign-off configuration names.
+parasitics-base:
+	$(SIGNOFF) -D variant=base --only parasitics --out build/parasitics-base
+
+# repair_design judges nets by the router's estimate, not by the SPEF: it left a 1,224 um scan hop
+# that the sign-off extracted at 387 fF against 300. New wires are timed by that estimate until they
+# are extracted: the margins cover that gap (run r06e).
+ECO_MARGINS = CAP_MARGIN=30 SLEW_MARGIN=30 SETUP_SLACK_MARGIN=0.3
+
+eco: parasitics-base
+	ECO_START=../base/5_route ECO_SPEF_DIR=$(CURDIR)/build/parasitics-base/parasitics \
+	    $(ORFS) FLOW_VARIANT=eco $(ECO_MARGINS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+
 # Run one stage again from the saved database before it (make redo-place).
 redo-%:
 	$(ORFS) clean_$* $*
+
+# HAND-OFF VIEWS
+# GDS, netlist and SPEF of the final layout, the mode SDCs, the abstract LEF, and a Liberty view for
+# each corner, each written in a session of its own.
+HANDOFF = build/handoff
+TYP_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach sram,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
+FUNC_SDC = $(CURDIR)/constraints/segfind_func.sdc
+SHIFT_SDC = $(CURDIR)/constraints/segfind_shift.sdc
+HANDOFF_RUN = $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl HANDOFF_DIR=$(CURDIR)/$(HANDOFF)
+
+.PHONY: handoff
+handoff:
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	$(HANDOFF_RUN) HANDOFF_SDC=$(FUNC_SDC) CORNERS=slow RUN_LOG_NAME_STEM=handoff_slow
+	$(HANDOFF_RUN) HANDOFF_SDC=$(FUNC_SDC) CORNERS=fast RUN_LOG_NAME_STEM=handoff_fast
+	$(HANDOFF_RUN) HANDOFF_SDC=$(FUNC_SDC) CORNERS= LIB_FILES="$(TYP_LIBS)" RUN_LOG_NAME_STEM=handoff_typ
+	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/segfind.gds
+	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/segfind.v
+	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/segfind.spef
+	$(HANDOFF_RUN) HANDOFF_SDC=$(FUNC_SDC) CORNERS= LIB_FILES="$(TYP_LIBS)" HANDOFF_MODE=func RUN_LOG_NAME_STEM=handoff_func
+	$(HANDOFF_RUN) HANDOFF_SDC=$(SHIFT_SDC) CORNERS= LIB_FILES="$(TYP_LIBS)" HANDOFF_MODE=shift RUN_LOG_NAME_STEM=handoff_shift
+	ls -l $(HANDOFF)
 
 # CHECKS
 early:
@@ -33,24 +76,26 @@ check-floorplan:
 	ODB=$(RESULTS)/3_place.odb $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
 # OWN CHECKS ON THE FINAL LAYOUT
-STAGE_ODB = $(RESULTS)/$(STAGE).odb
-FINAL_SPEF = $(wildcard $(RESULTS)/6_final.spef)
+# The final layout (6_*) is the eco variant's, earlier stages the base run's.
+STAGE_RESULTS ?= $(if $(filter 6_%,$(STAGE)),$(ECO_RESULTS),$(RESULTS))
+STAGE_ODB = $(STAGE_RESULTS)/$(STAGE).odb
+FINAL_SPEF = $(wildcard $(ECO_RESULTS)/6_final.spef)
 
 check-scan-shift:
-	NETLIST=$(RESULTS)/6_final.v python3 scripts/scan_shift.py
+	NETLIST=$(ECO_RESULTS)/6_final.v python3 scripts/scan_shift.py
 
 check-reset-x:
-	scripts/reset_x.sh $(RESULTS)/6_final.v
+	scripts/reset_x.sh $(ECO_RESULTS)/6_final.v
 
 check-utilization:
 	ODB=$(STAGE_ODB) openroad -exit -no_init -threads 1 scripts/utilization.tcl
 
 check-top-metal:
-	GDS=$(RESULTS)/6_final.gds $(PYTHON_EXE) scripts/check_top_metal.py
+	GDS=$(ECO_RESULTS)/6_final.gds $(PYTHON_EXE) scripts/check_top_metal.py
 
 check-clock-skew:
 	status=0; for corner in slow fast; do \
-	    ODB=$(RESULTS)/6_final.odb SPEF=$(FINAL_SPEF) CORNER=$$corner openroad -exit -no_init -threads 2 scripts/clock_skew.tcl || status=1; \
+	    ODB=$(ECO_RESULTS)/6_final.odb SPEF=$(FINAL_SPEF) CORNER=$$corner openroad -exit -no_init -threads 2 scripts/clock_skew.tcl || status=1; \
 	done; exit $$status
 
 # Every own check runs, and the target fails if any one did.
@@ -63,7 +108,7 @@ checks:
 power-sources:
 	ODB=$(RESULTS)/2_floorplan.odb TOML=signoff/power_sources.toml openroad -exit -no_init -threads 1 scripts/power_sources.tcl
 
-signoff: final
+signoff: final eco
 	status=0; $(SIGNOFF) || status=1; $(MAKE) checks || status=1; exit $$status
 
 # LAYOUT PICTURE
@@ -74,5 +119,5 @@ IMAGE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/
 	$(foreach sram,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
 
 image:
-	echo "read_db $(RESULTS)/$(STAGE).odb; write_def build/$(STAGE).def" | openroad -no_init -exit
+	echo "read_db $(STAGE_ODB); write_def build/$(STAGE).def" | openroad -no_init -exit
 	IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=build/$(STAGE).def IMAGE_PNG=$(PNG) klayout -zz -r scripts/layout_image.py

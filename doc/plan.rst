@@ -280,6 +280,33 @@ starts near 54%.
   across their bars. Metal5 carries no core straps, because the kit lays it east to west, where the
   crossbar buses run over the banks.
 
+ECO and hand-off
+----------------
+
+The flow's own extraction reads wire capacitance about 10% lower than the sign-off's, and the
+flow repairs nothing after detailed routing, so the routed base run missed setup by 1.0 ns at the
+slow corner, on nets where a weak gate drives a long wire (run r06). The ECO stage
+(``flow/eco.tcl``, ``make eco``) therefore works on the routed database with the parasitics that
+the sign-off extracted from it, one SPEF for each corner:
+
+* fill cells out, incremental global route open;
+* ``repair_design`` for slew and capacitance, ``repair_timing`` for setup and then hold, with the
+  flow's margins;
+* legalisation of the new and resized cells only, every other cell locked meanwhile;
+* the wires of every net whose pins changed or moved are removed, and those nets are routed
+  globally and in detail, with antenna repair on them;
+* fill cells back, then the flow's final report (extraction, netlist) and GDS, in the flow
+  variant ``eco``.
+
+The sign-off reads the eco variant's layout and compares it with the routed base run under
+``[frozen]`` (logic, ports, pin shapes and outline kept).
+
+``make handoff`` writes the views for chip integration into ``build/handoff``: the GDS, the final
+netlist, the SPEF of the flow's extraction, an abstract LEF, one Liberty timing model for each of
+the slow, typical and fast corners, and the resolved SDC of each mode. Each Liberty view is
+written in a session of its own with only its corner loaded, from the functional-mode
+constraints, with no driving cell and no source latency on the clock ports.
+
 Revisions
 ---------
 

@@ -79,3 +79,13 @@ its parasitics.
      - router clean; one antenna
      - 3,865.92 x 967.68
      - 1,255,966 (74,198 logic cells, routed)
+   * - r06e first ECO on r06, no margins
+     - this commit
+     - ECO, final report, GDS; sign-off slack, electrical, antenna, routing, lvs, frozen, equiv
+     - -0.775 (sign-off)
+     - -2.904 (sign-off)
+     - +0.029 (sign-off)
+     - none
+     - router clean; one antenna
+     - 3,865.92 x 967.68
+     - not recorded

@@ -2,10 +2,21 @@ include = ["signoff/segfind.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
+# The final layout is the ECO's (flow variant eco, made by 'make eco' from the routed base run).
+# '-D variant=base' points the sign-off at the base run, whose parasitics the ECO reads.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/segfind/results/ihp-sg13g2/segfind/base/1_2_yosys.v"
-odb = "build/segfind/results/ihp-sg13g2/segfind/base/6_final.odb"
-gds = "build/segfind/results/ihp-sg13g2/segfind/base/6_final.gds"
+odb = "build/segfind/results/ihp-sg13g2/segfind/$variant/6_final.odb"
+gds = "build/segfind/results/ihp-sg13g2/segfind/$variant/6_final.gds"
+
+# The ECO only resizes, buffers and swaps pins; ports, pin shapes and the outline stay.
+[frozen]
+start = "build/segfind/results/ihp-sg13g2/segfind/base/6_final.odb"
+keep = ["logic", "ports", "pins", "outline"]
+reason = "timing and electrical repair on the routed database"
 
 # MODES
 [[mode]]

@@ -1,0 +1,36 @@
+# HAND-OFF TIMING VIEW AND ABSTRACT
+# Run by 'make handoff' through the flow's run target in the eco variant, once for each corner and
+# each in a session of its own (CORNERS holds one corner, or is empty for the typical libraries):
+# with several corners loaded, a view written for one corner can take another corner's
+# clock-to-output delays. Writes HANDOFF_DIR/segfind_CORNER.lib and, with the typical corner,
+# HANDOFF_DIR/segfind.lef. With HANDOFF_MODE
+# set, it writes only that mode's constraints, resolved, as HANDOFF_DIR/segfind_MODE.sdc.
+source $::env(SCRIPTS_DIR)/util.tcl
+set view_corner [expr { [env_var_exists_and_non_empty CORNERS] ? $::env(CORNERS) : "typ" }]
+if { [llength $view_corner] != 1 } {
+  utl::error FLW 30 "One corner a session, not '$view_corner'"
+}
+
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+# The views follow the functional mode of the specification, as the sign-off times it.
+set ::clock_tree_built 1
+read_sdc $::env(HANDOFF_SDC)
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set_propagated_clock [all_clocks]
+
+file mkdir $::env(HANDOFF_DIR)
+if { [env_var_exists_and_non_empty HANDOFF_MODE] } {
+  # The mode's constraints as the tools resolved them, free of the project's Tcl.
+  write_sdc -no_timestamp $::env(HANDOFF_DIR)/$::env(DESIGN_NAME)_$::env(HANDOFF_MODE).sdc
+} else {
+  # The integrator's tree drives the clock ports: no driving cell of ours, no source latency.
+  set_input_transition 0 [get_ports {core_clk fabric_clk}]
+  set_clock_latency -source 0 [all_clocks]
+  if { [env_var_exists_and_non_empty CORNERS] } {
+    log_cmd write_timing_model -scene $view_corner $::env(HANDOFF_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
+  } else {
+    log_cmd write_timing_model $::env(HANDOFF_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
+    log_cmd write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_DIR)/$::env(DESIGN_NAME).lef
+  }
+}
