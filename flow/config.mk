@@ -29,6 +29,7 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_canonicalize.tcl
 export SYNTH_HIERARCHICAL = 1
 # Units above 200 nand2 equivalents keep their hierarchy, so that cells can be counted by unit. Synchronisers are flattened.
 export SYNTH_MINIMUM_KEEP_SIZE = 200

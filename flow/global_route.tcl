@@ -19,3 +19,12 @@ if { [info commands segfind_global_route] eq "" } {
     segfind_global_route -allow_congestion {*}$args
   }
 }
+
+# Antenna repair reroutes the nets that it gives diodes, and stops the same way on any overflow
+# left in those columns (GRT-0232, seen once one overflow was left after the first route).
+if { [info commands segfind_repair_antennas] eq "" } {
+  rename repair_antennas segfind_repair_antennas
+  proc repair_antennas { args } {
+    segfind_repair_antennas -allow_congestion {*}$args
+  }
+}
