@@ -43,6 +43,79 @@ proc report_state { title } {
 read_signoff_parasitics
 report_state "Start, with the sign-off's parasitics"
 
+# MACRO INPUT ANTENNAS
+# Diodes did not mend antennas on the SRAMs' data inputs in runs r06 and r07: rounds of repair left
+# the same nets. Each such pin gets a buffer beside it instead, so that the long wire ends on the
+# buffer's input and only a short one reaches the macro. The pins come from the routed start.
+proc macro_antenna_iterms { report } {
+  set block [ord::get_db_block]
+  set iterms {}
+  set pin ""
+  set file [open $report]
+  while { [gets $file line] >= 0 } {
+    if { [regexp {^\s*Pin:\s+(\S+)\s+\((\S+)\)} $line -> pin master] } {
+      continue
+    }
+    if { $pin eq "" || ![string match "*VIOLATED*" $line] } {
+      continue
+    }
+    set slash [string last / $pin]
+    set inst_name [string range $pin 0 [expr { $slash - 1 }]]
+    set inst [$block findInst $inst_name]
+    if { $inst eq "NULL" } {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if { $inst ne "NULL" && [[$inst getMaster] isBlock] } {
+      set iterm [$inst findITerm [string range $pin [expr { $slash + 1 }] end]]
+      if { $iterm ne "NULL" && $iterm ni $iterms } {
+        lappend iterms $iterm
+      }
+    }
+    set pin ""
+  }
+  close $file
+  return $iterms
+}
+
+proc buffer_macro_inputs { iterms } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set index 0
+  foreach iterm $iterms {
+    set macro [[$iterm getInst] getBBox]
+    set pin [$iterm getBBox]
+    set x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
+    set y [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
+    # Outside the macro edge that holds the pin, about 2 um off.
+    set gap 2000
+    if { [$pin xMin] - [$macro xMin] < 1000 } {
+      set x [expr { [$macro xMin] - $gap - [$master getWidth] }]
+    } elseif { [$macro xMax] - [$pin xMax] < 1000 } {
+      set x [expr { [$macro xMax] + $gap }]
+    } elseif { [$pin yMin] - [$macro yMin] < 1000 } {
+      set y [expr { [$macro yMin] - $gap - [$master getHeight] }]
+    } else {
+      set y [expr { [$macro yMax] + $gap }]
+    }
+    set buffer [odb::dbInst_create $block $master eco_antenna_buf_$index]
+    set net [odb::dbNet_create $block eco_antenna_net_$index]
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm A] connect $old
+    [$buffer findITerm X] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 24 "[[$iterm getInst] getName] [[$iterm getMTerm] getName]: buffer eco_antenna_buf_$index beside the pin"
+    incr index
+  }
+}
+
+set antenna_start $::env(REPORTS_DIR)/eco_antennas_start.log
+check_antennas -report_file $antenna_start
+set macro_antennas [macro_antenna_iterms $antenna_start]
+utl::info FLW 25 "[llength $macro_antennas] macro inputs break an antenna rule at the start"
+
 # Record every instance's master and place, so that the changed ones can be found afterwards.
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -61,6 +134,7 @@ repair_timing_helper -setup
 report_state "After setup repair"
 repair_timing_helper -hold
 report_state "After hold repair"
+buffer_macro_inputs $macro_antennas
 
 # Legalise the new and resized cells only.
 set locked {}

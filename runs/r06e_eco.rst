@@ -94,3 +94,9 @@ Fix that followed
 
 ``make eco`` gives the ECO a capacitance and slew margin of 30% and a setup margin of 0.3 ns, and
 the antenna rounds now stop when a round does not lower the count of violating nets.
+
+A second ECO on r06 with these margins (4 threads) repaired 115 capacitance and 89 slew
+violations by the router's estimate (79 buffers in 194 nets, 24 resized), reached +0.269 ns of
+setup by its own reckoning and +0.031 ns of hold, and routed 442 nets to 0 violations with 4
+antenna nets left; it was stopped in its first antenna round to free the cores for run r07, so it
+has no sign-off figures.

@@ -83,9 +83,11 @@ module) and the IHP SG13G2 kit (in `$PDK_ROOT`). Only SIGNOFF PASS from `signoff
 | `make place` | synthesis, floorplan, scan insertion, grid and placement into `build/segfind` |
 | `make early` | `signoff --early` on the placed database |
 | `make check-floorplan`, `make check-scan` | floorplan and scan chain checks on the placed database |
-| `make final` | the flow to the routed database and GDS |
+| `make final` | the flow to the routed database and GDS (flow variant `base`) |
+| `make eco` | the sign-off's extraction of the base run, then the ECO on the routed database (`flow/eco.tcl`), its final report and GDS (flow variant `eco`, the layout that is signed off) |
+| `make handoff` | the hand-off views in `build/handoff`: GDS, netlist, SPEF, abstract LEF, Liberty for the slow, typical and fast corners, resolved SDC of each mode |
 | `make checks` | our own checks on the final layout: scan shift, four-state reset, TopMetal2, clock skew at both corners, utilization |
-| `make signoff` | the flow to GDS, the whole `signoff` run and `make checks` |
+| `make signoff` | the flow to GDS, the ECO, the whole `signoff` run and `make checks` |
 | `make power-sources` | writes the feed points of the IR check from the floorplan |
 | `make image STAGE=6_final PNG=...` | a layout picture |
 | `bash .ci/run` | what CI runs |
