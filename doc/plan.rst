@@ -283,18 +283,21 @@ starts near 54%.
 ECO and hand-off
 ----------------
 
-The flow's own extraction reads wire capacitance about 10% lower than the sign-off's, and the
-flow repairs nothing after detailed routing, so the routed base run missed setup by 1.0 ns at the
+On run r06's worst path the flow's own extraction read the wire load 10% lower than the
+sign-off's (103 against 115 fF), and the flow repairs nothing after detailed routing, so the routed base run missed setup by 1.0 ns at the
 slow corner, on nets where a weak gate drives a long wire (run r06). The ECO stage
 (``flow/eco.tcl``, ``make eco``) therefore works on the routed database with the parasitics that
 the sign-off extracted from it, one SPEF for each corner:
 
 * fill cells out, incremental global route open;
-* ``repair_design`` for slew and capacitance, ``repair_timing`` for setup and then hold, with the
-  flow's margins;
+* ``repair_design`` for slew and capacitance, ``repair_timing`` for setup and then hold, with
+  30% of capacitance and slew margin and 0.3 ns of setup margin, because ``repair_design`` judges
+  nets by the router's estimate and new wires are timed by it until they are extracted;
+* every SRAM input whose net breaks an antenna rule at the start gets a buffer beside the pin, so
+  that only a short wire reaches the macro (diodes had left such nets through every round);
 * legalisation of the new and resized cells only, every other cell locked meanwhile;
 * the wires of every net whose pins changed or moved are removed, and those nets are routed
-  globally and in detail, with antenna repair on them;
+  globally and in detail, with rounds of antenna repair while they lower the count;
 * fill cells back, then the flow's final report (extraction, netlist) and GDS, in the flow
   variant ``eco``.
 

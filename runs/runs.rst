@@ -80,7 +80,7 @@ its parasitics.
      - 3,865.92 x 967.68
      - 1,255,966 (74,198 logic cells, routed)
    * - r06e first ECO on r06, no margins
-     - this commit
+     - ``27fb4cd``
      - ECO, final report, GDS; sign-off slack, electrical, antenna, routing, lvs, frozen, equiv
      - -0.775 (sign-off)
      - -2.904 (sign-off)
@@ -89,3 +89,23 @@ its parasitics.
      - router clean; one antenna
      - 3,865.92 x 967.68
      - not recorded
+   * - r07 register names kept, 50% outline
+     - ``10496fb``
+     - synthesis to GDS (flow's own final report)
+     - -0.73 (flow); -1.260 (sign-off's SPEF)
+     - -7.01 (flow); -21.6 (sign-off's SPEF)
+     - -0.074 (sign-off's SPEF)
+     - one (Metal5), routed clean
+     - router clean; two antenna nets
+     - 3,865.92 x 967.68
+     - not recorded
+   * - r07e ECO on r07, with margins and SRAM input buffers
+     - ``f62de5c``
+     - ECO, final report, GDS, whole sign-off run
+     - -0.151 (sign-off)
+     - -1.006 (sign-off)
+     - met (sign-off)
+     - none
+     - router clean; no antenna; drc passes
+     - 3,865.92 x 967.68
+     - 1.2651e6 (sign-off's cell_area_um2)

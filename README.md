@@ -9,13 +9,18 @@ crossing to the link block. An AHB-Lite slave on the 40 MHz slow-control clock h
 configuration, the gain tables and the counters. The block is flat, about 50,000 logic cells and
 12 SRAM macros in a 4:1 strip.
 
-![Routed layout, run r06](runs/r06_route.png)
+![Routed layout after the ECO, run r07e](runs/r07e_route.png)
 
-The design is **not signed off**. It has been taken through clock tree, routing and GDS once
-(run r06), and the whole `signoff` run has been made on that layout. Every check of that run
-completed except drc, which was still in the kit's extra rules after 55 minutes when this was
-committed; the main rules pass in a run of their own. Every known miss is listed in
-`signoff/pending` with its figure.
+The design is **not signed off**. The latest layout (run r07e: the whole flow at commit
+`10496fb`, then the ECO on the routed database at commit `f62de5c`) has been through the whole
+`signoff` run twice. The second run, with `--record`, ended
+`SIGNOFF OPEN segfind (not signed off): 26 passed; open: slack, clocks, electrical, goals`:
+setup misses by 0.151 ns at the slow corner on 22 endpoints, three SRAM read outputs are over
+their capacitance limit, the clocks check fails on one late port register and on clock slew at
+the typical corner, and the throughput goal is missed. The first run's FAIL had in addition two
+pending rows with nothing left under them (rtl, antenna) and no record of figures. Every known
+miss is listed in `signoff/pending` with its figure; the runs are recorded in
+runs/r07_names_and_eco.rst and the report excerpts in runs/r07e_signoff.txt.
 
 ## Outline and freeze
 
@@ -28,48 +33,54 @@ since `29d3278`.
 
 ## Targets and results
 
+Figures from the sign-off unless marked; r07e is the layout at commit `f62de5c` (flow at
+`10496fb`).
+
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 120 MHz (8.333 ns) at 1.08 V, 125 C, 5% OCV, 250 ps setup uncertainty | setup -1.008 ns at the slow corner, 246 of 21,265 endpoints (-100.3 ns in all) | r06, `6cf7821` |
-| Hold | met at every corner | -0.090 ns at one SRAM data input (slow corner), -0.047 ns at the fast one | r06, `6cf7821` |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | 43 pins over the slew limit, 34 over the capacitance limit (slow corner) | r06, `6cf7821` |
-| Clock tree | taps within 100 ps, port registers within 300 ps of the mean | taps within 86 ps (slow) and 54 ps (fast); 4 of 428 port registers over 300 ps, worst +324 ps; sign-off's clocks check passes | r06, `6cf7821` |
-| SRAM clock lead | about 1.0 ns | 0.77 to 1.01 ns (slow), 0.33 to 0.47 ns (fast) | r06, `6cf7821` |
-| Port budgets, constraints | locked limits | sdc, constrained, exceptions pass | r06, `6cf7821` |
-| Global route | no overflow | none, after 18 rounds | r06, `6cf7821` |
-| Routing, DRC of the router | clean | routing passes (no marker, open or short) | r06, `6cf7821` |
-| Antennas | clean | one net at ratio 206.77 against 200 | r06, `6cf7821` |
-| DRC | clean | the kit's main rules pass (`--only drc`, extra rules left out as at a release); the whole run's check with the extra rules was still running at this commit | r06, this commit | r06, `6cf7821` |
-| LVS | clean | passes (SRAMs as black boxes) | r06, `6cf7821` |
-| Static IR drop | 3% per rail | passes, fed at 868 points standing for the chip's grid | r06, `6cf7821` |
-| Netlist against RTL | equal | equiv passes (final against synthesised); rtl fails on register matching | r06, `6cf7821` |
-| Gate-level simulation | every run | every run passes on the synthesised and final netlists, from all starts, after the bench fix below | r06, this commit |
+| Core clock | 120 MHz (8.333 ns) at 1.08 V, 125 C, 5% OCV, 250 ps setup uncertainty | setup -0.151 ns at the slow corner, 22 of 21,265 endpoints (-1.006 ns in all), worst an SRAM read | r07e, `f62de5c` |
+| Hold | met at every corner | met (worst +0.013 ns) | r07e, `f62de5c` |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | slew and fanout met; 3 SRAM read outputs at 98 to 99 fF against their 64 fF | r07e, `f62de5c` |
+| Clock tree | taps within 100 ps, port registers within 300 ps of the mean; sign-off's clocks check | taps within 43 ps (slow) and 22 ps (fast); 2 of 427 port registers over 300 ps (worst +592 ps, own check); clocks check fails on port skew (0.635 ns against 0.5) and on clock slew at the typical corner (214 ps against 150, 42 pins); r06's tree passed it | r07e, `f62de5c` |
+| SRAM clock lead | about 1.0 ns | 0.77 to 0.97 ns (slow), 0.32 to 0.44 ns (fast), own check | r07e, `f62de5c` |
+| Port budgets, constraints | locked limits | sdc, constrained, exceptions pass | r07e, `f62de5c` |
+| Global route | no overflow | one on Metal5, routed clean | r07, `10496fb` |
+| Routing, DRC of the router | clean | routing passes | r07e, `f62de5c` |
+| Antennas | clean | passes | r07e, `f62de5c` |
+| DRC | clean | the kit's main rules pass (extra rules left out as at a release) | r07e, `f62de5c` |
+| LVS | clean | passes (SRAMs as black boxes) | r07e, `f62de5c` |
+| Static IR drop | 3% per rail | passes, fed at 868 points standing for the chip's grid | r07e, `f62de5c` |
+| Netlist against RTL | equal | rtl and equiv pass (6 of 34,818 rtl points by random cycles) | r07e, `f62de5c` |
+| ECO frozen items | logic, ports, pins, outline kept | frozen passes | r07e, `f62de5c` |
+| Gate-level simulation | every run | 24 of 24 | r07e, `f62de5c` |
 | Lanes | 2 to 4, nearest 31,000 cells | LANES = 2 (50,042 logic cells; 56,700 with three) | r01, `34859a3` |
 | Sustained rate | 8,000 cycles per 1,000 seeds (three lanes), 12,000 with two | 14,267 | bench test=workload, `b209778` |
-| Utilization at the floorplan | 50% (cells over core less macros) | 49.9% (69.9% with macros); 56.0% and 73.6% routed | r06, `6cf7821` |
+| Utilization at the floorplan | 50% (cells over core less macros) | 49.9% (69.9% with macros) at the floorplan; 56.3% and 73.8% after the ECO | r06, `6cf7821`; r07e |
 | Outline | 4:1 strip | core 3,865.92 x 967.68 um, die 3,886 x 990 um | r06, `9f10124` |
-| Testbench | every run passes | 12 of 12 runs pass | `b209778` |
-| Coverage | 90% of lines and branches | passes (3 of 3 items) | r06, `6cf7821` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `b209778` |
-| Own checks | scan shift, four-state reset, TopMetal2 | all pass on the final layout | r06, `6cf7821` |
+| Testbench | every run passes | 16 of 16 bench items | r07e, `f62de5c` |
+| Coverage | 90% of lines and branches | passes (3 of 3 items) | r07e, `f62de5c` |
+| Mutants | 26 of 30, 14 of 20 in control | passes (2 of 2 items) | r07e, `f62de5c` |
+| Own checks | scan shift, four-state reset, TopMetal2 | all pass on the final layout | r07e, `f62de5c` |
 
 ## Closed and open
 
 Closed: specification and plan with their derivations, reference model, full RTL, self-checking
-testbench (12 runs), per-mode constraints, the flow from synthesis to GDS with our own floorplan,
-macro, pin, grid, scan, clock tree and tie placement scripts, the outline, coverage and mutants in
-CI, and our own checks (scan shift, four-state reset, utilization and density, clock skew,
-TopMetal2), each shown failing on a bad input.
+testbench, per-mode constraints, the flow from synthesis to GDS with our own floorplan, macro,
+pin, grid, scan, clock tree and tie placement scripts, the ECO on the routed database, the
+hand-off views, the outline, coverage and mutants in CI, and our own checks (scan shift,
+four-state reset, utilization and density, clock skew, TopMetal2), each shown failing on a bad
+input.
 
-Open, each with its figure in `signoff/pending`: setup (-1.0 ns) and a single hold miss after
-routing, and the slew and capacitance misses, because nothing repairs the design after detailed
-routing yet (the next work is a scripted ECO on the routed database); one antenna at 3% over its
-ratio; the rtl comparison's register matching; four port registers 24 ps over the plan's 300 ps; dense bins in the centre; the sustained
-rate, which misses the two-lane target by 19% because of refused reads and the extra reads at cell
-and time-bin edges; the cell count, 60% over the estimate (runs/r01_synthesis.rst). Global routing
-sees no Metal5 track in one gcell column over each macro, for a reason not yet found, so every
-global route call allows congestion (doc: runs/r06_first_full_pass.rst). The hand-off views are
-not written yet.
+Open, each with its figure in `signoff/pending`: setup (-0.151 ns; the worst five of 22 endpoints are an
+SRAM read and lane 0's bank requests), and three SRAM read outputs over their capacitance limit,
+where the ECO's repair stopped;
+the clocks check (one ranking port register late by 0.64 ns, fabric_clk leaf slew at the typical
+corner), which run r06's tree passed and r07's does not; 72 dense bins after the ECO; the
+sustained rate, which misses the two-lane target by 19% because of refused reads and the extra
+reads at cell and time-bin edges; the cell count, 60% over the estimate (runs/r01_synthesis.rst).
+Global routing sees no Metal5 track in one gcell column over each macro, for a reason not yet
+found, so every global route call and antenna repair allows congestion. A second ECO round on the
+ECO's own database did not run through (runs/r07_names_and_eco.rst).
 
 ## Use
 
@@ -103,4 +114,6 @@ reads the clock-pin slew itself.
 - doc/interface.rst: ports, registers and behaviour, the specification the testbench is written from.
 - doc/design_review.rst: the review findings and what covers them.
 - doc/integration.rst: what the chip provides and gets back.
-- runs/: the run table and the records of the runs that decided something.
+- runs/: the run table and the records of the runs that decided something. runs/signoff.csv is
+  written by `signoff run signoff/segfind.toml --record` (run r07e) and holds the figures that the
+  sign-off's record check compares each later run with.
