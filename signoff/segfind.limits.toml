@@ -82,5 +82,10 @@ load_ff = 10
 
 # THROUGHPUT
 [[goal]]
-figure = "bench_cycles_per_kseed"   # core cycles for 1,000 seeds, steady state, three lanes
-max = 8000
+figure = "bench_cycles_per_kseed"   # core cycles for 1,000 seeds, steady state, two lanes
+max = 12000
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"             # die 3,886 x 990 um, set at RTL freeze from 50% utilization
+max = 3847140
