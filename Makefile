@@ -118,6 +118,11 @@ PNG ?= build/$(STAGE).png
 IMAGE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(foreach sram,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
 
+IMAGE_DEF ?= build/$(STAGE).def
+
+# openroad exits with 0 when read_db fails on piped input. The old DEF is removed first, so a
+# missing database stops the picture instead of drawing a stale one.
 image:
-	echo "read_db $(STAGE_ODB); write_def build/$(STAGE).def" | openroad -no_init -exit
-	IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=build/$(STAGE).def IMAGE_PNG=$(PNG) klayout -zz -r scripts/layout_image.py
+	rm -f $(IMAGE_DEF)
+	echo "read_db $(STAGE_ODB); write_def $(IMAGE_DEF)" | openroad -no_init -exit -threads 1
+	IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(IMAGE_DEF) IMAGE_PNG=$(PNG) klayout -zz -r scripts/layout_image.py
