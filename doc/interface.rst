@@ -344,9 +344,16 @@ For the layer ``L`` of the current step:
 * ``u = xp - 128*(L mod 2)``, ``cp = u >>> 8`` and ``f = u - 256*cp`` (0 to 255)
 * ``near = (f < CELL_MARGIN) or (255 - f < CELL_MARGIN)``, and the neighbour cell
   ``cn = cp + 1`` if ``f >= 128``, else ``cp - 1``
-* ``tp = t0 + 4*|f - 128|`` (mod 2^17), the predicted hit time
-* ``bp = tp[12:11]``, ``blo = t0[12:11]``, ``bhi = (t0 + DRIFT_MAX)[12:11]``, ``straddle = (blo != bhi)``,
-  and the other bin ``ba = bhi`` if ``bp = blo``, else ``blo``
+* ``Dp = |f - 128|`` and ``Dn = 256 - Dp``, the distances of the prediction from the wires of ``cp``
+  and ``cn``
+* ``tp = t0 + 4*Dp`` (mod 2^17), the predicted hit time
+* ``blo = t0[12:11]``, ``bhi = (t0 + DRIFT_MAX)[12:11]`` and ``straddle = (blo != bhi)``
+* ``bp = tp[12:11]`` if ``straddle``, else ``blo``, and the other bin ``ba = bhi`` if ``bp = blo``,
+  else ``blo``
+* ``e = 2048 - t0[10:0]``, the ticks from ``t0`` to the first tick of ``bhi``, with
+  ``dlo = ((e - 1) * VDRIFT) >> 8`` and ``dhi = (e * VDRIFT) >> 8``
+* ``reach(D)``, for a distance ``D`` from the wire read: ``dhi <= D + RES_CUT`` if ``ba = bhi``, else
+  ``dlo >= D - RES_CUT``
 
 A layer is read at up to four addresses, one per pass, selected by the retry index ``r``:
 
@@ -364,7 +371,7 @@ A layer is read at up to four addresses, one per pass, selected by the retry ind
    * - 1
      - cp
      - ba
-     - straddle
+     - straddle and reach(Dp)
    * - 2
      - cn
      - bp
@@ -372,9 +379,15 @@ A layer is read at up to four addresses, one per pass, selected by the retry ind
    * - 3
      - cn
      - ba
-     - near and straddle
+     - near, straddle and reach(Dn)
 
 A pass at a cell below 0 or above 119 reads nothing and finds no hit.
+
+A word in bin ``bhi`` holds a hit at least ``dhi`` from its wire, and one in ``blo`` at most ``dlo``.
+The hit passes the residual cut only within RES_CUT of the predicted distance, so ``reach`` is false
+exactly where the other bin can hold no hit that passes it. The other bin is then not read, and a hit
+there that would fail the cut does not drop the branch. Without ``straddle`` every hit of the branch
+lies in ``blo``, also where ``tp`` is past ``t0 + DRIFT_MAX``.
 
 Hit test and update
 ~~~~~~~~~~~~~~~~~~~
@@ -404,14 +417,21 @@ same arithmetic. x0 and slope are kept as signed 18-bit values and wrap beyond t
 not used.
 
 Without a hit, the retry index moves to the next row of the table that applies. If none applies the
-step advances with retry 0 and the state is otherwise unchanged.
+step advances with retry 0 and the state is otherwise unchanged. Only this update lowers the hits used
+plus the steps left (``6 - step``). A hit adds one to the hits and takes one step, and a retry or a
+refused pass changes neither.
 
 A pass whose bank read is refused (see Crossbar) changes nothing, counts in BANK_REFUSED and is
 repeated on the branch's next pass.
 
 After its sixth step the branch is finished and frees its slot. It is sent to the ranking when it
-has used at least MIN_HITS hits, and otherwise counts in BRANCH_SHORT. So a lone pair of noise hits,
-which can never gain a hit, is never sent.
+has used at least MIN_HITS hits, and otherwise counts in BRANCH_SHORT. A branch that can no longer
+reach MIN_HITS ends early. When a step advances without a hit and the hits used plus ``6 - step``,
+taken with the advanced step, are fewer than MIN_HITS, the branch ends with that pass, frees its slot
+and counts in BRANCH_SHORT. It reads no further layer, so a later hit that would fail the cut does not
+count it in BRANCH_CUT. The segments sent are the same as without the early end. With MIN_HITS above
+8 no branch is sent, and each ends at its first step without a hit. A lone pair of noise hits, which
+can never gain a hit, is never sent, and at the reset value of MIN_HITS it ends after its fifth step.
 
 Segment word
 ~~~~~~~~~~~~
@@ -610,7 +630,7 @@ Register map
      - BRANCH_SHORT
      - RC
      - 0
-     - finished branches with fewer than MIN_HITS hits
+     - branches ended with fewer than MIN_HITS hits, after their sixth step or early
    * - 0x00A0
      - SEG_LATE
      - RC

@@ -96,12 +96,114 @@ base map.
 Throughput
 ~~~~~~~~~~
 
-A seed is four branches of six passes, 24 updates. Each lane retires one update a cycle. The lane
-count was set after the first synthesis to the one of 2, 3 or 4 whose cell count came nearest the
-31,000 of the requirements, which is two (runs/r01_synthesis.rst). Two lanes finish a seed every
-12 cycles with no bank conflicts, 12,000 cycles for 1,000 seeds. Three lanes would give eight and
-four lanes six. Passes that are refused by a bank conflict, and the extra reads at a cell or
-time-bin edge, come on top.
+A seed is four branches of up to six steps, at most 24 updates. Each lane retires one update a
+cycle. The lane count was set after the first synthesis to the one of 2, 3 or 4 whose cell count
+came nearest the 31,000 of the requirements, which is two (runs/r01_synthesis.rst). Two lanes finish
+a seed every 12 cycles with no bank conflicts, 12,000 cycles for 1,000 seeds. Three lanes would give
+eight and four lanes six. Passes that are refused by a bank conflict, and the extra reads at a cell
+or time-bin edge, come on top, and the steps of branches that are cut or end early are saved.
+
+The workload run of the testbench measures 14,267 cycles per 1,000 seeds and splits them as below.
+One pass a seed is worth 500 cycles with two lanes. The passes are the model's for the seeds of the
+measuring window, refused reads are BANK_REFUSED at the run's rate per seed, and idle lane slots are
+what is left. The estimate is the model's, for the same hits under the time-bin rule of the interface
+note, with refused reads and idle slots at today's share of the lane cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles per 1,000 seeds
+     - Measured
+     - Estimate
+     - Estimate with early end
+   * - 24 passes a seed
+     - 12,000
+     - 12,000
+     - 12,000
+   * - steps left undone by cut branches
+     - -1,423
+     - -1,362
+     - -1,362
+   * - steps left undone by branches that end early
+     -
+     -
+     - -1,120
+   * - row 1, other time bin
+     - 1,670
+     - 1,122
+     - 962
+   * - row 2, neighbour cell
+     - 963
+     - 972
+     - 831
+   * - row 3, both
+     - 164
+     - 49
+     - 38
+   * - refused reads
+     - 625
+     - 597
+     - 530
+   * - idle lane slots
+     - 268
+     - 256
+     - 227
+   * - total
+     - 14,267
+     - 13,634
+     - 12,106
+
+We also counted in the lanes over the same window. Of 1,279 refused reads, 1,276 were a lane losing
+a bank to the other lane, both lanes alike, and 89% of them fell on banks 2, 3, 6 and 7, which both
+visiting orders of a full track read (pairs 0 and 3). One in ten of the cycles in which both lanes
+read met on one bank. The arbitration only decides which lane waits, so the workload is not free of
+bank conflicts, and no arbitration makes it so while both lanes read freely. Of the 586 idle slots,
+260 came when both lanes freed a slot in the same cycle and the fan-out, one branch a cycle, filled
+one, 279 while it took a seed, read its hits or formed its starting states, and 47 while no seed was
+due.
+
+Rows 1 and 3 are read only where a hit that passes the residual cut can lie in the other bin. A hit
+in the upper bin lies at least ``dhi`` from its wire and one in the lower bin at most ``dlo``, so
+their residuals are at least ``dhi - D`` and ``D - dlo``. The bound holds for any VDRIFT. A window
+around ``tp`` at 4 ticks a unit would not do by itself: at VDRIFT 66 a unit is 3.88 ticks, and the
+hits that pass a cut of 48 lie from ``tp - 201`` to ``tp + 190`` ticks. Such a window needs a guard
+of 32 ticks to hold for VDRIFT 62 to 68, and reads 0.2 passes a seed more than the rule.
+
+The neighbour cell can hold a hit that passes the cut only within 47 units of the cell edge at the
+reset values (``256 - Dp - RES_CUT`` at most ``(DRIFT_MAX * VDRIFT) >> 8``), so CELL_MARGIN (16)
+reads no more than it needs, and the cell-edge rule stays.
+
+The rule alone leaves about 1,630 cycles to the two-lane target of 12,000.
+
+The last column adds the early end of the interface note ("Hit test and update"). A branch ends as
+soon as a step without a hit leaves its hits plus its steps left below MIN_HITS, and it counts in
+BRANCH_SHORT as it would have after its sixth step. It is the model's estimate for the same hits,
+with refused reads and idle slots again at today's share of the lane cycles. In the workload the
+branches that end early leave 2.24 steps a seed undone, and the retries those steps would have made
+go with them (0.32 row-1, 0.28 row-2 and 0.02 row-3 passes a seed). The figure drops to about 12,110,
+which leaves about 110 cycles to 12,000. What is left above the ideal is, biggest first:
+
+* row 1, other time bin, 962
+* row 2, neighbour cell, 831
+* refused reads, 530
+* idle lane slots, 227
+
+A gap this small lies within what one sample of 1,000 seeds decides. In workload runs with other
+feed depths, row 1 alone ranged from 809 to 1,047. The idle slots are scaled with the passes here.
+If they stay as many per seed as today, because the fan-out's work per seed does not shrink, the
+estimate is about 12,150 instead. The segments sent are unchanged. The counters change only where a
+branch that ends early would later have met a hit that fails the cut. Such a branch now counts in
+BRANCH_SHORT instead of BRANCH_CUT, 8 of 2,908 short branches in the workload run.
+
+We also estimated a fan-out that issues up to two branches a cycle, one to each lane with a free
+slot. This is not a change of the interface note. It would fill the 260 slots lost when both lanes
+free a slot in one cycle, about 100 cycles per 1,000 seeds with the early end. But two branches that
+enter the lanes in the same cycle request their banks in the same cycles, and two branches of one
+seed visit the same layers in the same order. Their first step then meets on one bank, and one of
+them is refused. A refused pass costs what the idle slot did, and three in four such pairs are of
+one seed (the fourth takes the last branch of one seed and the first of the next, which mostly start
+in another layer). We expect a net gain of about 25 cycles, less if retries bring the pair back onto
+one bank later, so the figure stays near 12,080.
 
 Sizes and margins
 -----------------
@@ -119,9 +221,10 @@ Time bins and scrub
 
 The bin is bits [12:11] of the hit time, 64 crossings wide, so the four slots of a cell span 256
 crossings. A track's hits lie within 16 crossings of its crossing, so a quarter of the crossings
-straddle a bin edge, and the lane reads the other bin after a miss. The scrub clears the slot that
-comes next, which is three periods (192 crossings) old, while its hits are needed for at most 80.
-It needs 120 idle write cycles in a period of 192 core cycles, so it finishes unless a layer
+straddle a bin edge. After a miss the lane reads the other bin only where a hit that passes the
+residual cut can lie there, which keeps two thirds of those reads in the workload. The scrub clears
+the slot that comes next, which is three periods (192 crossings) old, while its hits are needed for
+at most 80. It needs 120 idle write cycles in a period of 192 core cycles, so it finishes unless a layer
 carries hits in more than 37% of the cycles. With the slot cleared every 256 crossings, a hit
 never survives the 4,096-crossing wrap of the hit time.
 

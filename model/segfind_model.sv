@@ -6,6 +6,16 @@ package segfind_model_pkg;
   localparam int FIT_CUT   = 1;
   localparam int FIT_SHORT = 2;
 
+  // Lane passes of one branch or of many. A step is one layer visit and starts with its row-0 pass.
+  typedef struct packed {
+    int steps;
+    int row1;
+    int row2;
+    int row3;
+    int cut_steps;                              // steps that cut branches leave undone
+    int short_steps;                            // steps that branches ending early leave undone
+  } pass_count_t;
+
   class segfind_model;
 
     // REGISTERS
@@ -18,6 +28,10 @@ package segfind_model_pkg;
     int hit_bad_cell, seed_extra, seed_old, seed_stale, branch_cut, branch_short, rank_overflow, seg_sent,
         seeds_issued;
     int seg_late;                               // only with SEND_DELAY at or below SEED_MAX_AGE
+
+    // PASSES
+    pass_count_t passes;                        // branches of released seeds
+    pass_count_t passes_after[$];               // running totals after each released seed
 
     // HIT PATH
     bit [31:0] bank[8*512];                     // layer * 512 + {cell, bin}
@@ -80,6 +94,8 @@ package segfind_model_pkg;
       seg_sent      = 0;
       seeds_issued  = 0;
       seg_late      = 0;
+      passes        = '0;
+      passes_after.delete();
     endfunction
 
     function void reset_registers();
@@ -234,8 +250,14 @@ package segfind_model_pkg;
     endfunction
 
     // FIT
+    // A hit in the upper bin lies at least first_high from the wire, one in the lower bin at most last_low, and
+    // it passes the cut only within cut of the predicted distance.
+    static function bit other_bin_reached(bit upper, int last_low, int first_high, int distance, int cut);
+      return upper ? first_high <= distance + cut : last_low >= distance - cut;
+    endfunction
+
     function void fit_branch(int superlayer, bit [31:0] seed, int time_a, int time_b, int side_a, int side_b,
-                             output bit [39:0] word, output int sum, output int outcome);
+                             output bit [39:0] word, output int sum, output int outcome, output pass_count_t tally);
       int drift  = field(drift_max, 9);
       int speed  = field(vdrift, 8);
       int cut    = field(res_cut, 10);
@@ -255,8 +277,9 @@ package segfind_model_pkg;
       int hits   = 2;
       int used   = (1 << a) | (1 << b);
 
-      sum  = 0;
-      word = '0;
+      sum   = 0;
+      word  = '0;
+      tally = '0;
 
       for (int step = 0; step < 6; step++) begin
         int layer = step_layer(pair, step);
@@ -267,11 +290,16 @@ package segfind_model_pkg;
         bit near  = f < margin || 255 - f < margin;
         int cn    = (f >= 128) ? cp + 1 : cp - 1;
         int tp    = (t0 + 4 * magnitude(f - 128)) & 'h1ffff;
-        int bp    = bin(tp);
         int blo   = bin(t0);
         int bhi   = bin((t0 + drift) & 'h1ffff);
         bit straddle = blo != bhi;
+        int bp    = straddle ? bin(tp) : blo;
         int ba    = (bp == blo) ? bhi : blo;
+        int boundary   = 2048 - (t0 & 2047);       // ticks from t0 to the first tick of bin bhi
+        int last_low   = ((boundary - 1) * speed) >> 8;
+        int first_high = (boundary * speed) >> 8;
+        bit other_cp   = straddle && other_bin_reached(ba == bhi, last_low, first_high, magnitude(f - 128), cut);
+        bit other_cn   = straddle && other_bin_reached(ba == bhi, last_low, first_high, 256 - magnitude(f - 128), cut);
         bit found = 0;
         int found_cell, dt;
 
@@ -280,9 +308,15 @@ package segfind_model_pkg;
           int c       = (retry < 2) ? cp : cn;
           int row_bin = (retry == 0 || retry == 2) ? bp : ba;
           bit [31:0] content;
-          if (retry == 1 && !straddle) continue;
+          if (retry == 1 && !other_cp) continue;
           if (retry == 2 && !near) continue;
-          if (retry == 3 && !(near && straddle)) continue;
+          if (retry == 3 && !(near && other_cn)) continue;
+          case (retry)
+            0: tally.steps++;
+            1: tally.row1++;
+            2: tally.row2++;
+            default: tally.row3++;
+          endcase
           if (c < 0 || c > 119) continue;
           content = bank[layer * 512 + 4 * c + row_bin];
           dt = signed17(int'(content[16:0]) - t0);
@@ -303,6 +337,7 @@ package segfind_model_pkg;
 
           if (magnitude(res) > cut) begin
             outcome = FIT_CUT;
+            tally.cut_steps = 5 - step;
             return;
           end
 
@@ -317,6 +352,12 @@ package segfind_model_pkg;
           hits++;
           sum   = (sum + magnitude(res) > 1023) ? 1023 : sum + magnitude(res);
           used  = used | (1 << layer);
+        end
+
+        // Ends as soon as MIN_HITS is out of reach, so a later hit that would fail the cut is never read.
+        if (!found && hits + 5 - step < field(min_hits, 4)) begin
+          tally.short_steps = 5 - step;
+          break;
         end
       end
 
@@ -338,7 +379,9 @@ package segfind_model_pkg;
       nbranch = 4;
       for (int branch = 0; branch < 4; branch++) begin
         int sum, outcome;
-        fit_branch(superlayer, seed_word, int'(ta), int'(tb), branch >> 1, branch & 1, word[branch], sum, outcome);
+        pass_count_t tally;
+        fit_branch(superlayer, seed_word, int'(ta), int'(tb), branch >> 1, branch & 1, word[branch], sum, outcome,
+                   tally);
         sent[branch]   = outcome == FIT_SENT;
         cut[branch]    = outcome == FIT_CUT;
         short_[branch] = outcome == FIT_SHORT;
@@ -364,13 +407,22 @@ package segfind_model_pkg;
       for (int branch = 0; branch < 4; branch++) begin
         bit [39:0] word;
         int sum, outcome;
-        fit_branch(superlayer, seed, int'(word_a[16:0]), int'(word_b[16:0]), branch >> 1, branch & 1, word, sum, outcome);
+        pass_count_t tally;
+        fit_branch(superlayer, seed, int'(word_a[16:0]), int'(word_b[16:0]), branch >> 1, branch & 1, word, sum, outcome,
+                   tally);
+        passes.steps       += tally.steps;
+        passes.row1        += tally.row1;
+        passes.row2        += tally.row2;
+        passes.row3        += tally.row3;
+        passes.cut_steps   += tally.cut_steps;
+        passes.short_steps += tally.short_steps;
         case (outcome)
           FIT_CUT:   branch_cut++;
           FIT_SHORT: branch_short++;
           default:   enter_segment(seed[11:0], word, sum);
         endcase
       end
+      passes_after.push_back(passes);
     endfunction
 
     // 0 for a seed to release, 1 to discard, 2 to keep waiting

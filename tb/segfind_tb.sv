@@ -1012,6 +1012,7 @@ module segfind_tb;
       int     refused;
       int     outstanding = 0;
       int     max_age = 100, send_delay = 127;
+      longint backlog = 0, samples = 0;
       track   t;
 
       void'($value$plusargs("outstanding=%d", outstanding));
@@ -1046,6 +1047,11 @@ module segfind_tb;
           end_edge   = poll_edge;
           end_issued = poll_issued;
         end
+        // seeds past their release delay in the model but not yet seen issued
+        if (start_edge >= 0 && end_edge < 0) begin
+          backlog += model.seeds_issued - poll_issued;
+          samples++;
+        end
         if (crossing_now > 30000) fail("workload never issued 1,200 seeds");
       end
       polling = 0;
@@ -1058,6 +1064,54 @@ module segfind_tb;
                      tracks, end_issued - start_issued, end_edge - start_edge, refused));
       $display("LANES %0d, ideal %0d core cycles per 1000 seeds", lane_count, 24000 / lane_count);
       $display("FIGURE cycles_per_kseed %0d", (end_edge - start_edge) * 1000 / (end_issued - start_issued));
+      print_breakdown(start_issued, end_issued, end_edge - start_edge, start_edge, refused);
+      $display("Released seeds not yet issued, mean over the window's strobes: %0.1f", real'(backlog) / samples);
+    endtask
+
+    // CYCLE BREAKDOWN
+    // The window's passes come from the model's counts for the seeds issued in it, refused reads from the whole
+    // run at its rate per seed, and the idle lane slots are the rest of the window's lane cycles.
+    task print_breakdown(input int first, input int last, input longint cycles, input longint start_edge,
+                         input int refused);
+      pass_count_t opening, closing;
+      int          seeds = last - first;
+      int          issued;
+      real         per_pass = 1000.0 / (lane_count * seeds);
+      real         figure, ideal, cut, short_, row1, row2, row3, refusals, idle;
+
+      if (last > model.passes_after.size()) begin
+        fail($sformatf("model released %0d seeds, the window needs %0d", model.passes_after.size(), last));
+        return;
+      end
+      opening  = first > 0 ? model.passes_after[first - 1] : '0;
+      closing  = model.passes_after[last - 1];
+      read_counter(C_SEEDS_ISSUED, issued);
+      figure   = cycles * 1000.0 / seeds;
+      ideal    = 24000.0 / lane_count;
+      cut      = -(closing.cut_steps - opening.cut_steps) * per_pass;
+      short_   = -(closing.short_steps - opening.short_steps) * per_pass;
+      row1     = (closing.row1 - opening.row1) * per_pass;
+      row2     = (closing.row2 - opening.row2) * per_pass;
+      row3     = (closing.row3 - opening.row3) * per_pass;
+      refusals = real'(refused) * seeds / issued * per_pass;
+      idle     = figure - ideal - cut - short_ - row1 - row2 - row3 - refusals;
+      $display("Workload window: seeds %0d to %0d, core edges %0d to %0d", first, last, start_edge, start_edge + cycles);
+      $display("Core cycles per 1000 seeds, from the passes of the window's seeds:");
+      $display("  ideal, 24 passes a seed              %6.0f", ideal);
+      $display("  steps that cut branches leave undone %6.0f", cut);
+      $display("  steps left by branches ending early  %6.0f", short_);
+      $display("  retries at a time-bin edge (row 1)   %6.0f", row1);
+      $display("  retries at a cell edge (row 2)       %6.0f", row2);
+      $display("  retries at both edges (row 3)        %6.0f", row3);
+      $display("  refused reads, the run's rate        %6.0f", refusals);
+      $display("  idle lane slots, the rest            %6.0f", idle);
+      $display("  measured                             %6.0f", figure);
+      $display("Passes a seed: %0.2f steps, %0.2f row 1, %0.2f row 2, %0.2f row 3, %0.2f refused (%0d in %0d seeds)",
+               real'(closing.steps - opening.steps) / seeds, real'(closing.row1 - opening.row1) / seeds,
+               real'(closing.row2 - opening.row2) / seeds, real'(closing.row3 - opening.row3) / seeds,
+               real'(refused) / issued, refused, issued);
+      $display("Steps left undone a seed: %0.2f by cut branches, %0.2f by branches ending early",
+               real'(closing.cut_steps - opening.cut_steps) / seeds, real'(closing.short_steps - opening.short_steps) / seeds);
     endtask
 
     // random traffic with bank conflicts
@@ -1618,12 +1672,45 @@ module segfind_tb;
         fail($sformatf("bench geometry, %s: no seed at the crossing", what));
     endtask
 
+    // The branch counters are read with the lanes idle, before the track and after its send. The steps are those
+    // that the model's branches ending early leave undone.
+    task early_end_case(input track t, input int hits, input int shorts, input int steps, input string what);
+      int        short_before, cut_before, model_short, model_cut, undone;
+      bit [1:0]  valid;
+      bit [39:0] first, second;
+
+      wait_lanes_idle();
+      read_counter(C_BRANCH_SHORT, short_before);
+      read_counter(C_BRANCH_CUT, cut_before);
+      model_short = model.branch_short;
+      model_cut   = model.branch_cut;
+      undone      = model.passes.short_steps;
+      directed(t, 2'b01, what);
+      push_track(t);
+      if (hits > 0) expect_hits(t.crossing, hits, what);
+      else begin
+        sent_words(t.crossing, valid, first, second);
+        if (valid != 0) fail($sformatf("%s: crossing %0d sends valid %b, %s", what, t.crossing, valid, word_text(first)));
+      end
+      if (model.branch_short - model_short != shorts || model.branch_cut != model_cut ||
+          model.passes.short_steps - undone != steps)
+        fail($sformatf("bench geometry, %s: the model counts %0d short and %0d cut, %0d steps undone", what,
+                       model.branch_short - model_short, model.branch_cut - model_cut, model.passes.short_steps - undone));
+      wait_lanes_idle();
+      expect_counter(C_BRANCH_SHORT, short_before + shorts, what);
+      expect_counter(C_BRANCH_CUT, cut_before, what);
+      note($sformatf("case %s: BRANCH_SHORT +%0d, BRANCH_CUT +0, sent as the model's", what, shorts));
+    endtask
+
     task test_fit();
       track      t, other;
       hit_word_t word;
       bit [1:0]  valid;
       bit [39:0] first, second, wanted;
-      int        earlier, bad, crossing, predicted;
+      int        earlier, bad, crossing, predicted, branches;
+      int        distances[2] = '{59, 58};
+      bit [39:0] words[4];
+      bit [3:0]  sent, cut, short_;
 
       start_up(1);
       start_strobes(3, 0);
@@ -1689,6 +1776,58 @@ module segfind_tb;
       if (t.cells[2] != 49) fail("bench geometry: the layer-2 hit is not across the cell boundary");
       push_track(t);
       expect_hits(crossing, 8, "hit just across a cell boundary (retry in the neighbour cell)");
+
+      // A crossing 51 into its bin period lies 416 ticks, or 107 units of drift, before the next bin. The layer-2
+      // hit is moved to that bin's first tick, in the predicted cell. From a prediction 59 units from the wire it
+      // lies exactly at the residual cut and is read in the other bin. From 58 units it would fail the cut, so the
+      // other bin is not read and the branch goes on to five hits without it.
+      phase = "other time bin";
+      foreach (distances[k]) begin
+        int start, boundary, residual;
+        crossing = crossing_now + 1;
+        while ((crossing & 63) != 51) crossing++;
+        wait_crossing(crossing);
+        t = line_track(crossing, 256 * (85 + 20 * k) + 128 + distances[k], 0, 8'h5f);
+        start    = crossing * 32;
+        boundary = 2048 - (start & 2047);
+        residual = ((boundary * model.vdrift) >> 8) - distances[k];
+        t.tm[2]  = 17'(start + boundary);
+        directed(t, 2'b01, "other time bin");
+        if (t.cells[2] != 85 + 20 * k || 4 * distances[k] >= boundary || boundary > model.drift_max ||
+            residual != model.res_cut + k)
+          fail($sformatf("bench geometry: other time bin %0d units past the prediction, cut %0d", residual, model.res_cut));
+        push_track(t);
+        expect_hits(crossing, 6 - k, $sformatf("hit in the other time bin %0d units from the prediction, cut %0d (%s)",
+                                               residual, model.res_cut, pick(k == 0, "read", "not read")));
+      end
+
+      // Vertical tracks 88 units left of the layer-0 wires, clear of the time-bin edges. With hits in layers 0, 1, 6
+      // and 7 the right branch of each seed misses four layers and reaches MIN_HITS at its last step, while the
+      // other three miss their fifth layer too and end a step early. Without layer 6 the right branch ends after
+      // that layer as well, and its layer-7 hit, moved 60 units off the track, is never read. The hit would fail
+      // the cut, as the model shows afterwards with MIN_HITS 3, but the branch counts as short and not as cut.
+      phase = "early end";
+      crossing = crossing_now + 2;
+      while ((crossing & 63) > 40) crossing++;
+      wait_crossing(crossing);
+      t = line_track(crossing, 256 * 15 + 40, 0, 8'hc3);
+      early_end_case(t, 4, 6, 6, "MIN_HITS reached at the last step, the wrong branches ending early");
+
+      crossing = crossing_now + 2;
+      while ((crossing & 63) > 40) crossing++;
+      wait_crossing(crossing);
+      t = line_track(crossing, 256 * 35 + 40, 0, 8'h83);
+      t.offset[7] = 60;
+      t.place(model.vdrift);
+      early_end_case(t, 0, 4, 4, "branch ending early before a hit that fails the cut");
+      earlier = model.min_hits;
+      model.min_hits = 3;
+      model.fit_seed(seed_word(0, t.cells[0], t.tm[0], t.cells[1], t.tm[1]), t.tm[0], t.tm[1], branches, words, sent,
+                     cut, short_);
+      model.min_hits = earlier;
+      if (cut != 4'b0010 || t.cells[7] != 34)
+        fail($sformatf("bench geometry, early end: the layer-7 hit in cell %0d cuts branches %b with MIN_HITS 3",
+                       t.cells[7], cut));
 
       phase = "stale seed";
       crossing = crossing_now + 20;
@@ -2462,6 +2601,8 @@ module segfind_tb;
       start_up(1);
       set_register(REG_DRIFT_MAX, 32);
       set_register(REG_CELL_MARGIN, 127);
+      // MIN_HITS 3 keeps the loaded lane's lone pairs from ending before their last layer, which reads bank 0.
+      set_register(REG_MIN_HITS, 3);
       start_strobes(3, 0);
       phase = "bank conflicts";
       for (int loaded = 0; loaded < 2; loaded++)

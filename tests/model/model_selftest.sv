@@ -137,6 +137,119 @@ module automatic model_selftest;
     foreach (model.gain[i]) model.gain[i] = '0;
   endfunction
 
+  // OTHER TIME BIN
+  // Crossing 1011 lies 416 ticks (107 units of drift) before a bin edge. A vertical track 59 units from the
+  // even-layer wires has its layer-2 hit moved to the first tick of the next bin, 48 units from the prediction:
+  // the other bin is read and the hit passes the cut. At 58 units the edge is 49 units away, so the other bin
+  // is not read and the hit, which would fail the cut, is not seen. Layers 5 and 7 stay empty, so only layers
+  // 0 and 1 form a seed.
+  function void other_bin(int distance, int hits, string name);
+    int nbranch;
+    bit [39:0] word[4];
+    bit [3:0] sent, cut, short_;
+    int even = (distance * 256 + 65) / 66;
+    int odd  = ((128 - distance) * 256 + 65) / 66;
+
+    model.reset();
+    foreach (cells[i]) begin
+      cells[i] = 50;
+      times[i] = 17'(1011 * 32 + (i % 2 == 1 ? odd : even));
+    end
+    cells[2] = 50;
+    times[2] = 17'(1011 * 32 + 416);
+    drive_all(8'b0101_1111);
+    check({name, " seeds"}, model.seed_count(0) + model.seed_count(1), 1);
+    model.fit_seed(model.seed_at(0, 0), times[0], times[1], nbranch, word, sent, cut, short_);
+    check({name, " hits"}, word[2][33:30], hits);
+    check({name, " not cut"}, cut[2], 0);
+    check({name, " sent"}, sent[2], 1);
+    straight_hits();
+  endfunction
+
+  // the later cases start from the hits of a vertical track through cell 50
+  function void straight_hits();
+    foreach (cells[i]) begin
+      cells[i] = 50;
+      times[i] = 32249;
+    end
+  endfunction
+
+  // PREDICTION PAST THE DRIFT WINDOW
+  // Crossing 1008 starts 512 ticks before a bin edge, so its window lies in one bin. A vertical branch at the
+  // edge of cell 61 in layer 2 predicts 4 * 128 = 512 ticks, in the next bin, but its hit is read in the
+  // window's own bin.
+  function void prediction_past_window();
+    int nbranch;
+    bit [39:0] word[4];
+    bit [3:0] sent, cut, short_;
+
+    model.reset();
+    cells[2] = 61;
+    times[2] = 17'(1008 * 32 + 480);
+    drive_layer(2);
+    model.fit_seed({2'd0, 7'd60, 2'd3, 7'd60, 2'd3, 12'd1008}, 1008 * 32 + 497, 1008 * 32, nbranch, word, sent, cut,
+                   short_);
+    check("past window hits", word[2][33:30], 3);
+    check("past window short", short_[2], 1);
+    straight_hits();
+  endfunction
+
+  // EARLY END
+  // The vertical track through cell 50 with its hits in layers 0, 1, 6 and 7 only. Branch (1, 0) of each seed
+  // misses four layers, keeps MIN_HITS just within reach and reaches four hits at its last step. The three other
+  // branches of each seed miss their fifth layer as well and end there, one step short.
+  function void early_end_reached();
+    int nbranch;
+    bit [39:0] word[4];
+    bit [3:0] sent, cut, short_;
+
+    model.reset();
+    straight_hits();
+    drive_all(8'b1100_0011);
+    model.fit_seed(model.seed_at(0, 0), times[0], times[1], nbranch, word, sent, cut, short_);
+    check("reached at the last step sent", sent, 4'b0100);
+    check("reached at the last step hits", word[2][33:30], 4);
+    check("reached at the last step short", short_, 4'b1011);
+    strobe_range(990, 1080);
+    check("reached issued", model.seeds_issued, 2);
+    check("reached short", model.branch_short, 6);
+    check("reached cut", model.branch_cut, 0);
+    check("reached steps", model.passes.steps, 2 * 6 + 6 * 5);
+    check("reached steps left undone", model.passes.short_steps, 6);
+    check_send("reached send", 1000, 2'b01, {40'h0, word[2]});
+  endfunction
+
+  // Without the layer-6 hit branch (1, 0) can no longer reach four hits after its fifth step and ends there.
+  // Its layer-7 hit, moved to 124 units from the wire (481 ticks), lies 60 units off the track and is never
+  // read, so the branch counts as short and not as cut. With MIN_HITS 3 the branch reads it and is cut.
+  function void early_end_cut_unread();
+    int nbranch;
+    bit [39:0] word[4];
+    bit [3:0] sent, cut, short_;
+
+    model.reset();
+    straight_hits();
+    times[7] = 32481;
+    drive_all(8'b1000_0011);
+    check("early end seeds", model.seed_count(0) + model.seed_count(1), 1);
+    model.fit_seed(model.seed_at(0, 0), times[0], times[1], nbranch, word, sent, cut, short_);
+    check("early end short", short_, 4'b1111);
+    check("early end hits", word[2][33:30], 2);
+    model.min_hits = 3;
+    model.fit_seed(model.seed_at(0, 0), times[0], times[1], nbranch, word, sent, cut, short_);
+    check("late hit read with MIN_HITS 3 cut", cut, 4'b0100);
+    check("late hit read with MIN_HITS 3 short", short_, 4'b1011);
+    model.min_hits = 4;
+    strobe_range(990, 1080);
+    check("early end issued", model.seeds_issued, 1);
+    check("early end short count", model.branch_short, 4);
+    check("early end cut count", model.branch_cut, 0);
+    check("early end steps", model.passes.steps, 4 * 5);
+    check("early end steps left undone", model.passes.short_steps, 4);
+    check("early end sent", model.seg_sent, 0);
+    straight_hits();
+  endfunction
+
   // LONE PAIR
   function void lone_pair();
     model.reset();
@@ -149,6 +262,10 @@ module automatic model_selftest;
     strobe_range(990, 1082);
     check("lone issued", model.seeds_issued, 1);
     check("lone short", model.branch_short, 4);
+    check("lone steps", model.passes.steps, 4 * 5);
+    check("lone steps left undone", model.passes.short_steps, 4);
+    check("lone time-bin retries", model.passes.row1 + model.passes.row3, 0);
+    check("lone released once", model.passes_after.size(), 1);
     check("lone sent count", model.seg_sent, 0);
     check_send("lone send", 1000, 2'b00, '0);
   endfunction
@@ -349,6 +466,11 @@ module automatic model_selftest;
     straight_track();
     slanted_track();
     lone_pair();
+    other_bin(59, 6, "other bin at the cut");
+    other_bin(58, 5, "other bin past the cut");
+    prediction_past_window();
+    early_end_reached();
+    early_end_cut_unread();
     duplicate_ranking();
     order_of_merit();
     full_entry();
