@@ -39,6 +39,8 @@ module fit_lane
   logic [8:0]         address;                  // stage 2
   logic signed [8:0]  distance [2:8];           // xp - wire of the cell read
   logic [1:0]         retry_next [2:11];        // row after a miss, 0 for none
+  logic               near_pass [2:9];
+  logic               other_high [2:9];         // other bin is bhi
   logic               refused_pass [4:11];
   logic               fetched [4:6];
   logic [17:0]        word;                     // stage 6
@@ -117,12 +119,11 @@ module fit_lane
   logic               near;
   logic               straddle;
   logic [7:0]         centre_distance;
-  logic [12:0]        time_predicted;
+  logic [11:0]        time_predicted;
   logic [12:0]        time_latest;
-  logic [1:0]         bin_predicted;
   logic [1:0]         bin_low;
   logic [1:0]         bin_high;
-  logic [1:0]         bin_other;
+  logic               predicted_high;
   logic [1:0]         bin;
   logic signed [8:0]  distance_predicted;
   logic signed [8:0]  distance_neighbour;
@@ -139,19 +140,22 @@ module fit_lane
 
   // predicted time and its bin
   assign centre_distance = fraction[7] ? {1'b0, fraction[6:0]} : 8'd128 - {1'b0, fraction[6:0]};
-  assign time_predicted = state[1].t0[12:0] + {3'b000, centre_distance, 2'b00};
+  assign time_predicted = state[1].t0[11:0] + {2'b00, centre_distance, 2'b00};
   assign time_latest = state[1].t0[12:0] + {4'b0000, cfg.drift_max};
-  assign bin_predicted = time_predicted[12:11];
   assign bin_low = state[1].t0[12:11];
   assign bin_high = time_latest[12:11];
   assign straddle = bin_low != bin_high;
-  assign bin_other = (bin_predicted == bin_low) ? bin_high : bin_low;
+
+  // tp is at most 512 ticks past t0, so its bin is blo or the one above, and bit 11 alone tells which.
+  // Without a straddle bp is blo.
+  assign predicted_high = straddle && time_predicted[11] != state[1].t0[11];
 
   // retry row
   assign read_cell = state[1].retry[1] ? cell_neighbour : cell_predicted;
-  assign bin = state[1].retry[0] ? bin_other : bin_predicted;
+  assign bin = (state[1].retry[0] != predicted_high) ? bin_high : bin_low;
   assign cell_inside = read_cell >= 11'sd0 && read_cell < 11'sd120;
 
+  // Rows 1 and 3 are taken on a straddle here and dropped in stage 9 when the other bin is out of reach.
   always_comb begin
     case (state[1].retry)
       2'd0: retry_after = straddle ? 2'd1 : (near ? 2'd2 : 2'd0);
@@ -177,11 +181,21 @@ module fit_lane
     address <= {read_cell[6:0], bin};
     distance[2] <= state[1].retry[1] ? distance_neighbour : distance_predicted;
     retry_next[2] <= retry_after;
+    near_pass[2] <= near;
+    other_high[2] <= !predicted_high;
   end
 
   // STAGE 2: BANK REQUEST
   assign bank_req = request[2];
   assign bank_addr = address;
+
+  // other bin flags
+  for (genvar k = 3; k <= 9; k++) begin : g_carry_other
+    always_ff @(posedge clk) begin
+      near_pass[k] <= near_pass[k-1];
+      other_high[k] <= other_high[k-1];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -249,20 +263,27 @@ module fit_lane
   logic [2:0]  layer6;
   logic [16:0] time_difference;
   logic        in_window;
+  logic        found;
+  logic [8:0]  edge_time;
 
   assign layer6 = visit_layer(state[6].pair, state[6].step);
   assign time_difference = word[16:0] - state[6].t0;
   assign in_window = time_difference[16:9] == 8'd0 && time_difference[8:0] <= cfg.drift_max;
+  assign found = fetched[6] && word[17] && in_window;
+
+  // After a miss the drift and residual stages size up the other bin instead: they take e for dhi and e - 1
+  // for dlo. With a straddle t0[10:9] is 3 and e is at most DRIFT_MAX, so e - 1 is ~t0[8:0].
+  assign edge_time = other_high[6] ? 9'd0 - state[6].t0[8:0] : ~state[6].t0[8:0];
 
   always_ff @(posedge clk) begin
     if (rst)
       hit[7] <= 1'b0;
     else
-      hit[7] <= fetched[6] && word[17] && in_window;
+      hit[7] <= found;
   end
 
   always_ff @(posedge clk) begin
-    drift_time <= time_difference[8:0];
+    drift_time <= found ? time_difference[8:0] : edge_time;
     gain_addr <= state[6].used | (8'd1 << layer6);
   end
 
@@ -304,6 +325,7 @@ module fit_lane
 
   // DRIFT VELOCITY
   // The final revision adds the slope-indexed velocity offset in stages 1 to 6 and carries the sum here.
+  // The reach of the other bin is taken from this product too, so the offset would move it as well.
   always_ff @(posedge clk) begin
     drift_velocity <= cfg.vdrift;
   end
@@ -331,15 +353,34 @@ module fit_lane
   // STAGE 9: CUT, HITS AND SUM
   logic [2:0]  layer9;
   logic [10:0] magnitude;
+  logic        beyond;
   logic [10:0] total;
   logic        kept;
+  logic        reached;
+  logic [1:0]  retry_reached;
   branch_t     counted;
 
   assign layer9 = visit_layer(state[9].pair, state[9].step);
   assign magnitude = residual[9][10] ? 11'(-residual[9]) : 11'(residual[9]);
-  assign cut_now = hit[9] && magnitude > {1'b0, cfg.res_cut};
+  assign beyond = magnitude > {1'b0, cfg.res_cut};
+  assign cut_now = hit[9] && beyond;
   assign kept = hit[9] && !cut_now;
   assign total = {1'b0, state[9].sum} + magnitude;
+
+  // other bin reach
+  // After a miss the residual holds dhi - D or D - dlo, the amount that reach() compares with RES_CUT, negated
+  // when side and other_high differ. A negative amount always reaches.
+  assign reached = (side[9] == other_high[9] ? residual[9][10] : !residual[9][10]) || !beyond;
+
+  always_comb begin
+    retry_reached = retry_next[9];
+    if (!reached)
+      case (retry_next[9])
+        2'd1: retry_reached = near_pass[9] ? 2'd2 : 2'd0;
+        2'd3: retry_reached = 2'd0;
+        default: ;
+      endcase
+  end
 
   always_comb begin
     counted = state[9];
@@ -364,7 +405,7 @@ module fit_lane
 
   always_ff @(posedge clk) begin
     state[10] <= counted;
-    retry_next[10] <= retry_next[9];
+    retry_next[10] <= retry_reached;
     side[10] <= side[9];
     residual[10] <= residual[9];
     lever_residual <= 15'(residual[9]) * 15'(lever_arm(layer9));
@@ -403,11 +444,14 @@ module fit_lane
 
   // STAGE 11: PARAMETER UPDATE, STEP AND WRITE-BACK
   logic    advance;
+  logic    hopeless;
   logic    enough;
   branch_t written;
 
+  // A step left without a hit ends the branch once the hits used and the steps left fall short of MIN_HITS.
   assign advance = !refused_pass[11] && (hit[11] || retry_next[11] == 2'd0);
-  assign finished = live[11] && advance && state[11].step == 3'd5;
+  assign hopeless = !hit[11] && 5'(state[11].hits) + 5'(3'd5 - state[11].step) < 5'(cfg.min_hits);
+  assign finished = live[11] && advance && (state[11].step == 3'd5 || hopeless);
   assign enough = state[11].hits >= cfg.min_hits;
 
   always_comb begin
