@@ -116,3 +116,110 @@ Second review
 The last fix leaves one weakness. A crossing with more than four candidates keeps the four best, so
 duplicates of one strong track can push out a weaker second track. Such a loss counts in
 RANK_OVERFLOW.
+
+Third review
+------------
+
+This review covers the change that reads the other time bin only where ``reach`` holds, takes
+``blo`` as the predicted bin without a straddle, and ends a branch early once MIN_HITS is out of
+reach. We worked the cases through "Prediction and read address" and "Hit test and update" of the
+interface note and through the plan's Throughput section, against the requirements. We ran the bench
+through the sign-off command (``design`` and ``bench``, all 16 items pass, workload figure 12,756),
+the model self-test, and throw-away checks: an exhaustive script over the bound and the lane's reach
+arithmetic, the workload at other feed depths and seeds, random traffic with the registers at the
+ends of their fields, and four hand-made mutants of the fit lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix or disposition
+     - Covered by
+   * - The workload keeps 6 + 2*LANES seeds outstanding, which no longer keeps the lanes busy now
+       that a seed takes fewer passes. At depth 10 the idle lane slots are 957 to 1,088 per 1,000
+       seeds (bench seeds 1 and 11 to 14), at depth 12 they are 212 to 239. The figure is 12,709 to
+       12,782 at depth 10 and 11,960 to 12,235 at depth 12, so the goal's verdict follows a bench
+       setting. Deeper feeds change the track density, and with it the row-1 passes a seed (732 to
+       844 cycles at depth 10, 987 to 1,301 at 14 to 20), and fail at depth 30 on late segments.
+       The printed backlog of 5.6 is a mean of a polled count and does not show that the fan-out
+       never ran out of seeds
+     - must fix
+     - The workload must show that it saturates. Within the window every core cycle should find a
+       released seed waiting at the fan-out or the fan-out busy, counted at the design's own
+       signals, and the run should fail or report the cycles where none was. The tracks should be
+       offered at a fixed rate a little above what the lanes can take, so that the seed mix does not
+       depend on how fast the design issues, and deepening the feed should leave the figure unchanged
+     - not covered (workload with ``+outstanding`` 10 to 60, throw-away runs)
+   * - The plan's Throughput section still gives 14,267 measured and about 12,110 estimated, and
+       does not record the 12,756 that the changed RTL measures. The estimate took the idle slots at
+       227, and the run shows 1,000. The README table and the pending entry also give 14,267
+     - should fix
+     - Record the measured figure and its breakdown, and state the feed depth it was taken at.
+       Done. The plan's Throughput section gives 12,756 from the sign-off bench run of 4848b59 with
+       the workload run's own breakdown, beside the figure before the rules and the model's estimate
+       (12,106), which is labelled as such. It states that about 1,000 of the cycles are idle lane
+       slots of the 6 + 2*LANES feed, and that the figure holds for the current feed. The README
+       gives the same figure
+     - ``workload``
+   * - In the final revision the drift distance uses VDRIFT plus the slope's velocity offset, while
+       ``dlo`` and ``dhi`` are defined with VDRIFT alone. With VDRIFT 66, an offset of +4, RES_CUT 0,
+       ``e`` = 417 and ``Dp`` = 110 (prediction in ``bhi``), ``dlo`` is 107 at 66, so row 1 is
+       skipped, but a hit at 403 ticks lies at 110 with velocity 70 and passes the cut. The lane
+       takes ``reach`` from its own drift multiply, so the RTL is right and the specification is not
+     - should fix
+     - State that ``dlo`` and ``dhi`` use the velocity of the hit test. Because ``reach`` now
+       depends on the velocity, the retry passes, and with them the seed rate, move with the offset
+       table, so the final revision's rate must be measured with offsets other than zero. Done.
+       The interface note defines the velocity ``v`` once, VDRIFT plus the final revision's offset,
+       and uses it in the hit test and in ``dlo`` and ``dhi``, as the lane does. The plan's Revisions
+       section asks for the rate with offsets other than zero. The model has no offsets and uses
+       VDRIFT for both, which is ``v`` in the base revision
+     - not covered (no final revision yet)
+   * - The interface note says that ``reach`` is false exactly where the other bin can hold no
+       passing hit. For ``bhi`` the bound leaves out the longest drift. At the reset values with
+       CELL_MARGIN 127 and ``f`` = 126, ``Dn`` is 254, no hit in ``bhi`` can lie within 48 of it
+       (the longest drift is 127 units), and yet row 3 is read, where a failing hit cuts the branch
+     - note
+     - Say "only where" instead of "exactly where". No hit that passes is missed. Done in the
+       interface note, which adds that the converse does not hold. The plan's Throughput and Time
+       bins sections had the same converse claim and now say where rows 1 and 3 are left out
+     - exhaustive check: no passing hit with ``reach`` false for VDRIFT 0 to 255, ``e`` 1 to 511,
+       D 0 to 256 and RES_CUT 0 to 520 (beyond that ``reach`` always holds)
+   * - A mutant that takes ``bp`` from ``tp`` without a straddle (the old rule, which misses a hit
+       when ``tp`` lies in the next bin) and one that uses ``e`` for ``dlo`` both pass all 12 bench
+       runs. The bench's other-bin case tests only ``bhi`` at the reset values, and the case past
+       the drift window is only in the model's self-test
+     - should fix
+     - Add bench cases for a hit in ``blo`` at ``dlo`` and one unit beyond it, and for a prediction
+       past ``t0 + DRIFT_MAX`` without a straddle. The mutants that always read the other bin or
+       never end early are caught by ``fit``, ``workload``, ``random`` and others
+     - not covered
+   * - The other-bin rule also changes the segments sent, because a hit in an unreachable bin that
+       would fail the cut no longer drops the branch. The plan says that the segments sent are
+       unchanged only of the early end
+     - note
+     - The plan should say so and give the count in the workload. The plan's Throughput section
+       now says so. The count was not taken, because the workload run does not print it
+     - ``fit`` (hit 49 units past the prediction not read, five hits sent)
+   * - The plan says that a branch ending early counts in BRANCH_SHORT "as it would have after its
+       sixth step", which is not so when a later hit would have failed the cut
+     - note
+     - None needed for the counters. The register map, the interface note and the plan's count of 8
+       in 2,908 agree that such a branch counts in BRANCH_SHORT and not in BRANCH_CUT. The sentence
+       can drop the comparison. Done in the plan's Throughput section
+     - ``fit`` (branch ending before a hit that fails the cut)
+
+We found no conflict with the register ranges or reset values. A straddle needs ``e`` at most
+DRIFT_MAX, which is at most 511, so ``t0[10:9]`` is 3 and the lane's 9-bit edge time is exact. The
+script compared it with ``e`` for every ``t0[12:0]`` and DRIFT_MAX (523,264 straddles, no mismatch),
+and the lane's ``reached`` term with the note's ``reach`` for every drift, signed distance, RES_CUT
+and bin (no mismatch). With a straddle ``tp`` lies in ``blo`` or ``bhi``, also past
+``t0 + DRIFT_MAX``. MIN_HITS 0 and 2 never end a branch early, 3 saves no step, the reset value ends
+a lone pair after its fifth step, and from 8 up every step without a hit ends the branch. Random
+traffic with two lanes matched the model in every segment and counter at VDRIFT 255, RES_CUT 0 and
+1023, DRIFT_MAX 511, MIN_HITS 0, 2, 9 and 15, CELL_MARGIN 127 and a mix of these. At VDRIFT 1 and
+DRIFT_MAX 1 and 16 almost no seeds formed, so those runs say little. We did not check timing of the
+added logic in stages 1, 9 and 11 (setup already fails by 0.151 ns on lane 0's stage 1), size,
+coverage, sign-off mutants or gate-level simulation.

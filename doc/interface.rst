@@ -350,8 +350,9 @@ For the layer ``L`` of the current step:
 * ``blo = t0[12:11]``, ``bhi = (t0 + DRIFT_MAX)[12:11]`` and ``straddle = (blo != bhi)``
 * ``bp = tp[12:11]`` if ``straddle``, else ``blo``, and the other bin ``ba = bhi`` if ``bp = blo``,
   else ``blo``
+* ``v``, the drift velocity of the hit test (see Hit test and update)
 * ``e = 2048 - t0[10:0]``, the ticks from ``t0`` to the first tick of ``bhi``, with
-  ``dlo = ((e - 1) * VDRIFT) >> 8`` and ``dhi = (e * VDRIFT) >> 8``
+  ``dlo = ((e - 1) * v) >> 8`` and ``dhi = (e * v) >> 8``
 * ``reach(D)``, for a distance ``D`` from the wire read: ``dhi <= D + RES_CUT`` if ``ba = bhi``, else
   ``dlo >= D - RES_CUT``
 
@@ -385,9 +386,11 @@ A pass at a cell below 0 or above 119 reads nothing and finds no hit.
 
 A word in bin ``bhi`` holds a hit at least ``dhi`` from its wire, and one in ``blo`` at most ``dlo``.
 The hit passes the residual cut only within RES_CUT of the predicted distance, so ``reach`` is false
-exactly where the other bin can hold no hit that passes it. The other bin is then not read, and a hit
-there that would fail the cut does not drop the branch. Without ``straddle`` every hit of the branch
-lies in ``blo``, also where ``tp`` is past ``t0 + DRIFT_MAX``.
+only where the other bin can hold no hit that passes it. The other bin is then not read, and a hit
+there that would fail the cut does not drop the branch. The converse does not hold. The bound for
+``bhi`` leaves out the longest drift, so the other bin can be read where none of its hits can pass,
+and a failing hit read there drops the branch. Without ``straddle`` every hit of the branch lies in
+``blo``, also where ``tp`` is past ``t0 + DRIFT_MAX``.
 
 Hit test and update
 ~~~~~~~~~~~~~~~~~~~
@@ -396,9 +399,13 @@ The word read at cell ``c`` holds a hit of the branch's crossing when its bit 17
 17-bit difference ``dt = time - t0`` lies in ``0 <= dt <= DRIFT_MAX``. Otherwise the pass finds no
 hit. A word whose time does not fit is no hit. It does not count as a failed cut.
 
+The drift velocity ``v`` is VDRIFT in the base revision. The final revision adds the velocity offset
+that the branch's slope selects (VEL_OFFSET). The same ``v`` gives ``dlo`` and ``dhi`` of the other
+bin, so ``reach`` moves with the offset.
+
 With a hit:
 
-* ``d = (dt * VDRIFT) >> 8``, ``w = wire(L, c)``, ``lat = (xp >= w)``
+* ``d = (dt * v) >> 8``, ``w = wire(L, c)``, ``lat = (xp >= w)``
 * ``hx = lat ? w + d : w - d`` and the residual ``res = hx - xp``
 * if ``|res| > RES_CUT`` the branch is dropped, counts in BRANCH_CUT and frees its slot
 * otherwise the gain word ``G`` is read at address ``used | (1 << L)`` of the lane's gain table,

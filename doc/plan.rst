@@ -103,19 +103,21 @@ a seed every 12 cycles with no bank conflicts, 12,000 cycles for 1,000 seeds. Th
 eight and four lanes six. Passes that are refused by a bank conflict, and the extra reads at a cell
 or time-bin edge, come on top, and the steps of branches that are cut or end early are saved.
 
-The workload run of the testbench measures 14,267 cycles per 1,000 seeds and splits them as below.
-One pass a seed is worth 500 cycles with two lanes. The passes are the model's for the seeds of the
-measuring window, refused reads are BANK_REFUSED at the run's rate per seed, and idle lane slots are
-what is left. The estimate is the model's, for the same hits under the time-bin rule of the interface
-note, with refused reads and idle slots at today's share of the lane cycles.
+The workload run of the testbench measures 12,756 cycles per 1,000 seeds (sign-off bench run at
+commit 4848b59, bench seed 1, 1,002 seeds in 12,782 core cycles of steady state). The run splits the
+figure from the passes of the seeds in its measuring window. Refused reads are BANK_REFUSED at the
+run's rate per seed, and idle lane slots are what is left. One pass a seed is worth 500 cycles with
+two lanes. The table sets the measurement beside the one taken before the retry rule and the early
+end of the interface note, and beside the model's estimate for both rules, which was made before
+the RTL changed.
 
 .. list-table::
    :header-rows: 1
 
    * - Cycles per 1,000 seeds
+     - Measured before the rules
+     - Estimate with both rules
      - Measured
-     - Estimate
-     - Estimate with early end
    * - 24 passes a seed
      - 12,000
      - 12,000
@@ -123,87 +125,93 @@ note, with refused reads and idle slots at today's share of the lane cycles.
    * - steps left undone by cut branches
      - -1,423
      - -1,362
-     - -1,362
+     - -1,257
    * - steps left undone by branches that end early
      -
-     -
      - -1,120
+     - -1,144
    * - row 1, other time bin
      - 1,670
-     - 1,122
      - 962
+     - 809
    * - row 2, neighbour cell
      - 963
-     - 972
      - 831
+     - 836
    * - row 3, both
      - 164
-     - 49
      - 38
+     - 35
    * - refused reads
      - 625
-     - 597
      - 530
+     - 478
    * - idle lane slots
      - 268
-     - 256
      - 227
+     - 1,000
    * - total
      - 14,267
-     - 13,634
      - 12,106
+     - 12,756
 
-We also counted in the lanes over the same window. Of 1,279 refused reads, 1,276 were a lane losing
-a bank to the other lane, both lanes alike, and 89% of them fell on banks 2, 3, 6 and 7, which both
-visiting orders of a full track read (pairs 0 and 3). One in ten of the cycles in which both lanes
-read met on one bank. The arbitration only decides which lane waits, so the workload is not free of
-bank conflicts, and no arbitration makes it so while both lanes read freely. Of the 586 idle slots,
-260 came when both lanes freed a slot in the same cycle and the fan-out, one branch a cycle, filled
-one, 279 while it took a seed, read its hits or formed its starting states, and 47 while no seed was
-due.
+About 1,000 of the measured cycles are idle lane slots. The design review (Third review) traces
+them to the workload's feed rather than to the design. The bench keeps 6 + 2*LANES seeds
+outstanding, 10 with two lanes, and now that a seed takes fewer passes this no longer keeps both
+lanes busy. A deeper feed leaves fewer slots idle, but it also changes the track density and with
+it the retries a seed. The feed is being reworked so that the run shows that it saturates the
+lanes. Until then 12,756 is the figure measured with the current feed, not the rate of the design.
 
-Rows 1 and 3 are read only where a hit that passes the residual cut can lie in the other bin. A hit
-in the upper bin lies at least ``dhi`` from its wire and one in the lower bin at most ``dlo``, so
-their residuals are at least ``dhi - D`` and ``D - dlo``. The bound holds for any VDRIFT. A window
-around ``tp`` at 4 ticks a unit would not do by itself: at VDRIFT 66 a unit is 3.88 ticks, and the
-hits that pass a cut of 48 lie from ``tp - 201`` to ``tp + 190`` ticks. Such a window needs a guard
-of 32 ticks to hold for VDRIFT 62 to 68, and reads 0.2 passes a seed more than the rule.
+The estimate took the model's passes for the hits of the run before the rules, with refused reads
+and idle slots at that run's share of the lane cycles. The measured steps, retries and refused reads
+lie within about 150 cycles of it in every row and come to 11,756 against its 11,879. Only the idle
+slots differ much.
+
+In the run before the rules we also counted in the lanes. Of 1,279 refused reads, 1,276 were a lane
+losing a bank to the other lane, both lanes alike, and 89% of them fell on banks 2, 3, 6 and 7,
+which both visiting orders of a full track read (pairs 0 and 3). One in ten of the cycles in which
+both lanes read met on one bank. The arbitration only decides which lane waits, so the workload is
+not free of bank conflicts, and no arbitration makes it so while both lanes read freely. Of the 586
+idle slots, 260 came when both lanes freed a slot in the same cycle and the fan-out, one branch a
+cycle, filled one, 279 while it took a seed, read its hits or formed its starting states, and 47
+while no seed was due.
+
+After a miss, rows 1 and 3 are left out only where no hit that passes the residual cut can lie in
+the other bin. A hit in the upper bin lies at least ``dhi`` from its wire and one in the lower bin
+at most ``dlo``, so their residuals are at least ``dhi - D`` and ``D - dlo``. The bound holds for
+any drift velocity as long as ``dlo`` and ``dhi`` take the velocity of the hit test. It is one-sided,
+because the upper bin's bound leaves out the longest drift, so some reads of the other bin cannot
+find a hit that passes. A window around ``tp`` at 4 ticks a unit would not do by itself: at VDRIFT 66
+a unit is 3.88 ticks, and the hits that pass a cut of 48 lie from ``tp - 201`` to ``tp + 190`` ticks.
+Such a window needs a guard of 32 ticks to hold for VDRIFT 62 to 68, and reads 0.2 passes a seed
+more than the rule.
 
 The neighbour cell can hold a hit that passes the cut only within 47 units of the cell edge at the
 reset values (``256 - Dp - RES_CUT`` at most ``(DRIFT_MAX * VDRIFT) >> 8``), so CELL_MARGIN (16)
 reads no more than it needs, and the cell-edge rule stays.
 
-The rule alone leaves about 1,630 cycles to the two-lane target of 12,000.
+The early end of the interface note ("Hit test and update") ends a branch as soon as a step without
+a hit leaves its hits plus its steps left below MIN_HITS, and the branch counts in BRANCH_SHORT. In
+the workload the branches that end early leave 2.29 steps a seed undone (2.24 in the estimate), and
+the retries those steps would have made go with them (0.32 row-1, 0.28 row-2 and 0.02 row-3 passes
+a seed in the estimate).
 
-The last column adds the early end of the interface note ("Hit test and update"). A branch ends as
-soon as a step without a hit leaves its hits plus its steps left below MIN_HITS, and it counts in
-BRANCH_SHORT as it would have after its sixth step. It is the model's estimate for the same hits,
-with refused reads and idle slots again at today's share of the lane cycles. In the workload the
-branches that end early leave 2.24 steps a seed undone, and the retries those steps would have made
-go with them (0.32 row-1, 0.28 row-2 and 0.02 row-3 passes a seed). The figure drops to about 12,110,
-which leaves about 110 cycles to 12,000. What is left above the ideal is, biggest first:
-
-* row 1, other time bin, 962
-* row 2, neighbour cell, 831
-* refused reads, 530
-* idle lane slots, 227
-
-A gap this small lies within what one sample of 1,000 seeds decides. In workload runs with other
-feed depths, row 1 alone ranged from 809 to 1,047. The idle slots are scaled with the passes here.
-If they stay as many per seed as today, because the fan-out's work per seed does not shrink, the
-estimate is about 12,150 instead. The segments sent are unchanged. The counters change only where a
-branch that ends early would later have met a hit that fails the cut. Such a branch now counts in
-BRANCH_SHORT instead of BRANCH_CUT, 8 of 2,908 short branches in the workload run.
+The early end leaves the segments sent unchanged. Its counters change only where a branch that ends
+early would later have met a hit that fails the cut. Such a branch counts in BRANCH_SHORT instead of
+BRANCH_CUT, 8 of 2,908 short branches in the estimate. The other-bin rule does change the segments
+sent. A hit in another bin that is out of reach is no longer read, so a hit there that would fail
+the cut no longer drops the branch. The branch goes on to its later layers and can be sent. We have
+not counted how many segments of the workload differ for this reason.
 
 We also estimated a fan-out that issues up to two branches a cycle, one to each lane with a free
-slot. This is not a change of the interface note. It would fill the 260 slots lost when both lanes
-free a slot in one cycle, about 100 cycles per 1,000 seeds with the early end. But two branches that
-enter the lanes in the same cycle request their banks in the same cycles, and two branches of one
-seed visit the same layers in the same order. Their first step then meets on one bank, and one of
-them is refused. A refused pass costs what the idle slot did, and three in four such pairs are of
-one seed (the fourth takes the last branch of one seed and the first of the next, which mostly start
-in another layer). We expect a net gain of about 25 cycles, less if retries bring the pair back onto
-one bank later, so the figure stays near 12,080.
+slot. This is not a change of the interface note. It would fill the 260 slots that the run before
+the rules lost when both lanes freed a slot in one cycle, about 100 cycles per 1,000 seeds with the
+early end. But two branches that enter the lanes in the same cycle request their banks in the same
+cycles, and two branches of one seed visit the same layers in the same order. Their first step then
+meets on one bank, and one of them is refused. A refused pass costs what the idle slot did, and
+three in four such pairs are of one seed (the fourth takes the last branch of one seed and the first
+of the next, which mostly start in another layer). We expect a net gain of about 25 cycles, less if
+retries bring the pair back onto one bank later, so the estimate stays near 12,080.
 
 Sizes and margins
 -----------------
@@ -221,12 +229,12 @@ Time bins and scrub
 
 The bin is bits [12:11] of the hit time, 64 crossings wide, so the four slots of a cell span 256
 crossings. A track's hits lie within 16 crossings of its crossing, so a quarter of the crossings
-straddle a bin edge. After a miss the lane reads the other bin only where a hit that passes the
-residual cut can lie there, which keeps two thirds of those reads in the workload. The scrub clears
-the slot that comes next, which is three periods (192 crossings) old, while its hits are needed for
-at most 80. It needs 120 idle write cycles in a period of 192 core cycles, so it finishes unless a layer
-carries hits in more than 37% of the cycles. With the slot cleared every 256 crossings, a hit
-never survives the 4,096-crossing wrap of the hit time.
+straddle a bin edge. After a miss the lane reads the other bin unless no hit there can pass the
+residual cut, which keeps two thirds of those reads in the model's estimate for the workload. The
+scrub clears the slot that comes next, which is three periods (192 crossings) old, while its hits
+are needed for at most 80. It needs 120 idle write cycles in a period of 192 core cycles, so it
+finishes unless a layer carries hits in more than 37% of the cycles. With the slot cleared every 256
+crossings, a hit never survives the 4,096-crossing wrap of the hit time.
 
 Send delay and ranking depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -419,4 +427,6 @@ Revisions
 The base revision ships on the first production stepping. The final revision adds the
 angle-dependent drift-velocity correction, about 8% more logic, in the same outline and pins and
 with the same seed rate. Its velocity offsets take the reserved register words, and existing
-register addresses stay put.
+register addresses stay put. The reach of the other time bin takes the velocity of the hit test, so
+the offsets move the row-1 and row-3 reads and with them the seed rate. The final revision's rate is
+therefore to be measured with offsets other than zero.
