@@ -1114,6 +1114,22 @@ module segfind_tb;
                real'(closing.cut_steps - opening.cut_steps) / seeds, real'(closing.short_steps - opening.short_steps) / seeds);
     endtask
 
+    // A counter that is not cleared never falls, so BANK_REFUSED is read throughout the traffic and compared
+    // with the read before.
+    bit watching_refused = 0;
+    int last_refused     = 0;
+
+    task watch_refused();
+      int value;
+      while (watching_refused && !finished) begin
+        read_counter(C_BANK_REFUSED, value);
+        if (value < last_refused) fail($sformatf("BANK_REFUSED fell from %0d to %0d during traffic", last_refused, value));
+        last_refused = value;
+        // The pause lets a waiting LANE_EN write take the bus.
+        fabric_cycles(2);
+      end
+    endtask
+
     // random traffic with bank conflicts
     // +lanes keeps that many lanes enabled throughout, and without it LANE_EN changes during the traffic.
     // The track spacing loads the enabled lanes to about a third.
@@ -1128,16 +1144,21 @@ module segfind_tb;
       set_register(REG_SEND_DELAY, 127);
       start_strobes(3, 0);
       phase = "random traffic";
+      watching_refused = 1;
       fork
         random_traffic(1600, 48 / (lanes > 0 ? lanes : lane_count), 1);
+        watch_refused();
       join_none
       if (lanes == 0) lane_enables_during_traffic(1600);
       else wait_crossing(1600);
+      watching_refused = 0;
       settle("random traffic");
       check_counters("random traffic");
       read_counter(C_BANK_REFUSED, refused);
       if (refused == 0) fail("random traffic produced no refused bank read");
-      note($sformatf("case lanes reading one bank: %0d refused reads, every segment as the model's", refused));
+      if (refused < last_refused) fail($sformatf("BANK_REFUSED fell from %0d to %0d after traffic", last_refused, refused));
+      note($sformatf("case lanes reading one bank: %0d refused reads, every segment as the model's, %s", refused,
+                     "BANK_REFUSED never fell"));
     endtask
 
     // LANE_EN writes change no result, so they test register writes that race the traffic.
@@ -1594,6 +1615,40 @@ module segfind_tb;
       note($sformatf("case lane read of the address being written: %0d refused, replayed, segment as the model's", refused));
       reg_write(REG_COUNTERS + 16'(4 * C_BANK_REFUSED), 0);
 
+      // The lanes read layer 1 only in the fifth step of the superlayer-1 branches, about 60 cycles after the
+      // release. CELL_MARGIN 0 and a crossing clear of a time-bin edge keep every read on the predicted cell, so
+      // only a read of the rewritten address can be refused, and a neighbouring cell never is.
+      phase = "same-address write, bank 1";
+      set_register(REG_CELL_MARGIN, 0);
+      crossing = crossing_now + 1;
+      while ((crossing & 63) > 40) crossing++;
+      wait_crossing(crossing);
+      t = random_track(crossing_now, 1, 0, 0, 0);
+      if (t == null) fail("no free track");
+      push_track(t);
+      // Distant hits push the track out of the windows of layers 0 and 2, so the rewrites form no seeds.
+      distant = t.cells[1] > 60 ? t.cells[1] - 50 : t.cells[1] + 50;
+      for (int k = 0; k < 4; k++) begin
+        word = '0;
+        word.valid = 8'b0000_0101;
+        word.cells[0] = 7'(distant + 2 * k);
+        word.cells[2] = 7'(distant + 2 * k);
+        word.tm[0]   = 17'(crossing_now * 32 + 100);
+        word.tm[2]   = 17'(crossing_now * 32 + 100);
+        push_word(word);
+      end
+      wait_crossing(crossing + 17);
+      wait_core(20);
+      for (int cycle = 0; cycle < 60; cycle++) hit_queue.push_back(track_word(t, 8'h02));
+      settle("same-address write, bank 1");
+      read_counter(C_BANK_REFUSED, refused);
+      if (refused == 0) fail("a read of the address being written in bank 1 was not refused");
+      check_counters("same-address write, bank 1");
+      set_register(REG_CELL_MARGIN, 16);
+      note($sformatf("case lane read of the address being written in bank 1: %0d refused, none on a neighbour cell",
+                     refused));
+      reg_write(REG_COUNTERS + 16'(4 * C_BANK_REFUSED), 0);
+
       phase = "LANE_EN change during the issue";
       lane_change_during_issue(0, "every lane disabled");
       lane_change_during_issue(2, "lane 1 enabled in its place");
@@ -1927,13 +1982,92 @@ module segfind_tb;
       return null;
     endfunction
 
+    task wait_seeds_issued(input string what);
+      int issued;
+      next_strobe();
+      for (int poll = 0; ; poll++) begin
+        read_counter(C_SEEDS_ISSUED, issued);
+        if (issued == model.seeds_issued) break;
+        if (poll > 2000) fail($sformatf("seeds of %s never issued: %0d of %0d", what, issued, model.seeds_issued));
+      end
+      wait_lanes_idle();
+      wait_core(20);
+    endtask
+
+    // The lone pair of the third-candidate case lies in the top cells, where its steep branches leave the
+    // chamber. Every cell that they read is kept clear of other tracks.
+    function int reserve_third_candidate();
+      for (int first = 112; first >= 100; first--) begin
+        bit clear = 1;
+        for (int layer = 0; layer < 8; layer++)
+          for (int cell_index = first - 1; cell_index < 120; cell_index++)
+            if (crossing_now - last_write[layer][cell_index] <= 100) clear = 0;
+        if (clear) begin
+          for (int layer = 0; layer < 8; layer++)
+            for (int cell_index = first - 1; cell_index < 120; cell_index++) last_write[layer][cell_index] = crossing_now;
+          return first;
+        end
+      end
+      fail("bench geometry: no free cells for the third-candidate case");
+      return 0;
+    endfunction
+
+    // A vertical lone pair 88 units right of the layer-0 wire and 40 left of the layer-1 wire. Its four branches
+    // read layer 2 in cells c+1 (two of them, 8 units either side of the wire), c and c+2. The hits 28 units from
+    // the wire of c+1 and 88 units from that of c+2 give three branches a third hit. Two of them start at the
+    // same position with clipped slopes and are duplicates, so the third best, with three hits, is sent second.
+    task third_candidate(input int crossing, input int first_cell);
+      track      t;
+      hit_word_t word;
+      int        tag = crossing & 'hfff;
+      int        order[4];
+      bit [39:0] first, second;
+
+      set_register(REG_MIN_HITS, 3);
+      set_register(REG_CELL_MARGIN, 0);
+      t = line_track(crossing, 256 * first_cell + 216, 0, 8'h03);
+      if (!seeds_at_crossing(t, 0)) fail("bench geometry: third-candidate pair forms no seed");
+      word = track_word(t, 8'h03);
+      push_word(word);
+      word = '0;
+      word.valid    = 8'h04;
+      word.cells[2] = 7'(first_cell + 1);
+      word.tm[2]    = 17'(crossing * 32 + 109);
+      push_word(word);
+      word.cells[2] = 7'(first_cell + 2);
+      word.tm[2]    = 17'(crossing * 32 + 342);
+      push_word(word);
+      wait_seeds_issued("the third-candidate crossing");
+
+      // candidates in the model's order
+      if (!model.entry_live[tag] || model.entry_count[tag] < 3)
+        fail($sformatf("bench geometry: third-candidate entry holds %0d segments", model.entry_count[tag]));
+      for (int k = 0; k < 4; k++) order[k] = k;
+      for (int i = 0; i < model.entry_count[tag]; i++)
+        for (int j = i + 1; j < model.entry_count[tag]; j++)
+          if (segfind_model::better(model.entry_word[4 * tag + order[j]], model.entry_sum[4 * tag + order[j]],
+                                    model.entry_word[4 * tag + order[i]], model.entry_sum[4 * tag + order[i]])) begin
+            int swap = order[i];
+            order[i] = order[j];
+            order[j] = swap;
+          end
+      first  = model.entry_word[4 * tag + order[0]];
+      second = model.entry_word[4 * tag + order[2]];
+      if (word_hits(second) % 2 == 0 || !model.duplicate(model.entry_word[4 * tag + order[1]], first) ||
+          model.duplicate(second, first))
+        fail($sformatf("bench geometry: third candidate %s after %s", word_text(second), word_text(first)));
+      set_register(REG_MIN_HITS, 4);
+      set_register(REG_CELL_MARGIN, 16);
+      note($sformatf("case third candidate of entry 9 sent second: %s / %s", word_text(first), word_text(second)));
+    endtask
+
     task test_ranking();
       track      t, a, b, c;
       track      full[$];
       hit_word_t word;
       bit [1:0]  valid;
       bit [39:0] first, second;
-      int        crossing, late, dropped, earlier, issued, position;
+      int        crossing, late, dropped, earlier, issued, position, first_cell;
       int        cleared[2] = '{C_RANK_FULL, C_SEG_LATE};
 
       start_up(1);
@@ -1966,22 +2100,25 @@ module segfind_tb;
       strobe_spacing = 24;
       crossing = crossing_now + 1;
       wait_crossing(crossing + 15);
+      first_cell = reserve_third_candidate();
       for (int i = 0; i < 16; i++) begin
+        // Crossings 0 to 8 hold entries 0 to 8 before crossing 9 arrives, so crossing 9 takes entry 9.
+        if (i == 9) begin
+          wait_seeds_issued("the first nine crossings");
+          third_candidate(crossing + 9, first_cell);
+          continue;
+        end
         t = single_seed_track(crossing + i);
         if (t == null) fail("no free track");
         push_track(t);
         full.push_back(t);
+        if (i == 8 || i == 15) begin
+          wait_queue_empty();
+          foreach (full[k]) if (sent_branches(full[k]) == 0) fail("bench geometry: a table entry would stay empty");
+          full.delete();
+        end
       end
-      wait_queue_empty();
-      foreach (full[i]) if (sent_branches(full[i]) == 0) fail("bench geometry: a table entry would stay empty");
-      next_strobe();
-      for (int poll = 0; ; poll++) begin
-        read_counter(C_SEEDS_ISSUED, issued);
-        if (issued == model.seeds_issued) break;
-        if (poll > 2000) fail($sformatf("seeds of the sixteen crossings never issued: %0d of %0d", issued, model.seeds_issued));
-      end
-      wait_lanes_idle();
-      wait_core(20);
+      wait_seeds_issued("the sixteen crossings");
       if (crossing_now > crossing + 100) fail("sixteen entries took too long to fill");
       next_strobe();
       t = single_seed_track(crossing_now - 6);
