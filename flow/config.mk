@@ -36,6 +36,10 @@ export SYNTH_MINIMUM_KEEP_SIZE = 200
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8333
 
+# PARASITIC ESTIMATES
+# Layer and wire RC fitted to the sign-off's extraction (run r07), in place of the platform's values.
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/layer_rc.tcl
+
 # FLOORPLAN
 include $(PROJECT_DIR)/flow/outline.mk
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
@@ -52,7 +56,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # At the 50% outline the default spread the centre's logic thin, and the ranking's paths grew by
 # over 2 ns. Packing it as tightly as at the first outline (0.69) or a little more keeps them short.
 export PLACE_DENSITY_LB_ADDON = 0.40
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/post_global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/detail_place.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/post_detail_place.tcl
 
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree too.
@@ -62,11 +69,17 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
+# Even fitted, the estimates read the worst lane path 0.2 ns better than the sign-off's extraction.
+export SETUP_SLACK_MARGIN = 0.1
 
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/pre_global_route.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/post_global_route.tcl
+
+# FINAL REPORT
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/post_final_report.tcl
 
 # FINISHING
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,30 +1,31 @@
 # GLOBAL ROUTE SETTINGS
-# Metal4 and Metal5 are the only layers over the banks and stay below a third full, so they keep
-# nearly all their tracks. Metal2 and Metal3 give up less than at the floorplan, because routes
-# round the bank groups run through the south band: 59 overflows after five rounds at 0.65 and
-# 0.5, 36 at 0.5 and 0.4.
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.4
-set_global_routing_layer_adjustment Metal4 0.05
-set_global_routing_layer_adjustment Metal5 0.05
+# The floorplan's adjustments hold for global routing too: Metal2 and Metal3 keep room round the
+# cells' pins, which shortens detailed routing on this kit, and Metal4 and Metal5 keep most of
+# their tracks over the banks.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
 
-# Gcell columns over each macro, about 50 um from its pin edge, show no Metal5 track to the
-# router even with the supply via stacks removed, and overflow gathers there. With the settings
-# above the first route still ends clean after 18 rounds, but the flow's incremental rounds after
-# repair stop on any overflow (GRT-0232), so every global_route call allows congestion and
-# detailed routing resolves what might be left.
+# TOP LAYER OF THE GLOBAL ROUTER
+# FastRoute blocks its top routing layer wherever a macro has an obstruction one layer below. With
+# Metal5 on top, every Metal4 obstruction of the SRAMs became a Metal5 blockage, although their
+# views hold no Metal5. Over each turned bank about two Metal5 tracks in 17 were left, and the
+# Metal4 bar 47.3 to 53.15 um from the pin edge, which crosses the Metal5 tracks, closed one gcell
+# column almost completely. The router therefore runs with TopMetal1 as its top layer at zero
+# capacity, and each call puts Metal5 back as the database's top layer, which detailed routing
+# reads. Antenna repair keeps Metal5 on top, so that its jumpers stay off TopMetal1.
+proc segfind_route_to_top_metal { command args } {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal1
+  set_global_routing_layer_adjustment TopMetal1 1.0
+  catch { uplevel 1 [list $command {*}$args] } result options
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  return -options $options $result
+}
+
 if { [info commands segfind_global_route] eq "" } {
   rename global_route segfind_global_route
   proc global_route { args } {
-    segfind_global_route -allow_congestion {*}$args
-  }
-}
-
-# Antenna repair reroutes the nets that it gives diodes, and stops the same way on any overflow
-# left in those columns (GRT-0232, seen once one overflow was left after the first route).
-if { [info commands segfind_repair_antennas] eq "" } {
-  rename repair_antennas segfind_repair_antennas
-  proc repair_antennas { args } {
-    segfind_repair_antennas -allow_congestion {*}$args
+    segfind_route_to_top_metal segfind_global_route {*}$args
   }
 }

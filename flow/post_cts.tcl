@@ -109,27 +109,137 @@ foreach entry $::segfind_sram_clock_pins {
 }
 detailed_placement
 
+# FABRIC_CLK LEAVES
+# The builder's H-tree spans the fabric_clk registers from the west column to the channel between
+# banks 2 and 3, and the hit banks push its leaf buffers into the channel beside bank 0, up to 800 um
+# from their registers. Registers over 150 um from their leaf buffer get a buffer among them instead.
+proc leaf_nets { net } {
+  set leaves {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [regexp {^sg13g2_buf} [[$inst getMaster] getName]] } {
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          lappend leaves {*}[leaf_nets [$output getNet]]
+        }
+      }
+    } elseif { ![regexp {^sg13g2_inv} [[$inst getMaster] getName]] } {
+      incr registers
+    }
+  }
+  if { $registers } {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+proc distance { a b } {
+  expr { abs([$a xMin] - [$b xMin]) + abs([$a yMin] - [$b yMin]) }
+}
+
+set leaf_master [$db findMaster sg13g2_buf_4]
+set leaf_reach [ord::microns_to_dbu 150]
+set group_reach [ord::microns_to_dbu 80]
+set leaf_buffers 0
+foreach net [leaf_nets [$block findNet fabric_clk]] {
+  set far {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver_box [$iterm getBBox]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] || [regexp {^sg13g2_(buf|inv)} [[[$iterm getInst] getMaster] getName]] } {
+      continue
+    }
+    if { [distance [$iterm getBBox] $driver_box] > $leaf_reach } {
+      lappend far $iterm
+    }
+  }
+  while { [llength $far] } {
+    set seed [[lindex $far 0] getBBox]
+    set group {}
+    set rest {}
+    foreach iterm $far {
+      if { [llength $group] < 8 && [distance [$iterm getBBox] $seed] <= $group_reach } {
+        lappend group $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    set far $rest
+    set x 0
+    set y 0
+    foreach iterm $group {
+      set x [expr { $x + [[$iterm getBBox] xMin] }]
+      set y [expr { $y + [[$iterm getBBox] yMin] }]
+    }
+    set buffer [odb::dbInst_create $block $leaf_master clktree_fabric_$leaf_buffers]
+    $buffer setLocation [expr { $x / [llength $group] }] [expr { $y / [llength $group] }]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set group_net [odb::dbNet_create $block clktree_fabric_${leaf_buffers}_net]
+    $group_net setSigType CLOCK
+    [$buffer findITerm X] connect $group_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    incr leaf_buffers
+  }
+}
+utl::info FLW 15 "fabric_clk: $leaf_buffers buffers beside registers far from their leaf buffer."
+detailed_placement
+
 # PORT REGISTERS
 # Port budgets count from the mean arrival, so a port register that the local tree clocks early
-# gets buffers on its own clock pin until it sits within 150 ps of the mean.
+# gets buffers on its own clock pin until it sits within 150 ps of the mean. One over 250 ps late,
+# such as a scan chain end behind a list gate of the ranking, moves up its own branch to the latest
+# net that arrives by the mean, never past its clock gate. Each move delays the other registers on
+# that net a little, so only clear outliers move. The scan ports count as well.
+proc clock_branch { pin } {
+  set branch {}
+  while { 1 } {
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if { [llength $driver] != 1 } {
+      break
+    }
+    lappend branch [list [sta::sta_to_db_net $net] [get_property $driver arrival_max_rise]]
+    if { ![string match "sg13g2_buf_*" [get_property [$driver instance] ref_name]] } {
+      break
+    }
+    set pin [get_pins -of_objects [$driver instance] -filter "direction==input"]
+  }
+  return $branch
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set register_pins [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_clock==1"]
 set total 0.0
 set count 0
+set core_registers [dict create]
 foreach pin $register_pins {
   set arrival [get_property $pin arrival_max_rise]
   if { [string is double -strict $arrival] && $arrival > -1e6 } {
     set total [expr { $total + $arrival }]
     incr count
+    dict set core_registers [get_full_name [$pin instance]] 1
   }
 }
 set mean [expr { $total / $count }]
 set port_registers {}
 foreach pin [concat \
-    [get_fanin -to [get_ports {seg_valid[*] seg_data[*]}] -startpoints_only -flat] \
-    [get_fanout -from [get_ports {hit_valid[*] hit_cell[*] hit_time[*] bx_id[*] bx_strobe core_rst_n}] -endpoints_only -flat]] {
-  lappend port_registers [$pin instance]
+    [get_fanin -to [get_ports {seg_valid[*] seg_data[*] scan_out[*]}] -startpoints_only -flat] \
+    [get_fanout -from [get_ports {hit_valid[*] hit_cell[*] hit_time[*] bx_id[*] bx_strobe core_rst_n scan_in[*]}] -endpoints_only -flat]] {
+  if { ![$pin is_top_level_port] && [dict exists $core_registers [get_full_name [$pin instance]]] } {
+    lappend port_registers [$pin instance]
+  }
 }
 set skew_master [$db findMaster sg13g2_buf_2]
 set moved 0
@@ -139,8 +249,31 @@ foreach cell [lsort -unique $port_registers] {
   if { $clock_iterm eq "NULL" } {
     continue
   }
-  set arrival [get_property [get_pins -of_objects $cell -filter "is_clock==1"] arrival_max_rise]
-  if { ![string is double -strict $arrival] || $arrival > $mean - 0.15 } {
+  set clock_pin [get_pins -of_objects $cell -filter "is_clock==1"]
+  set arrival [get_property $clock_pin arrival_max_rise]
+  if { ![string is double -strict $arrival] || ($arrival > $mean - 0.15 && $arrival < $mean + 0.25) } {
+    continue
+  }
+  if { $arrival > $mean } {
+    set target ""
+    foreach entry [lrange [clock_branch $clock_pin] 1 end] {
+      lassign $entry net net_arrival
+      if { [llength [$net getITerms]] > 8 } {
+        continue
+      }
+      set target $net
+      set target_arrival $net_arrival
+      if { $net_arrival <= $mean } {
+        break
+      }
+    }
+    if { $target eq "" } {
+      continue
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect $target
+    utl::info FLW 16 "[$inst getName] at [format %.3f $arrival] ns against a mean of [format %.3f $mean] ns moves to\
+      [$target getName], driven at [format %.3f $target_arrival] ns."
     continue
   }
   set count [expr { int(($mean - $arrival - 0.15) / 0.1) + 1 }]
@@ -183,3 +316,6 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+source [file join [file dirname [file dirname [info script]]] scripts report_sram_reads.tcl]
+report_sram_reads "clock tree"
