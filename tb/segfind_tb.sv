@@ -215,6 +215,9 @@ module segfind_tb;
   longint    last_pop_edge   = 0;
   int        last_hit_crossing = 0;
   int        last_write[8][128];             // unwrapped crossing of the last hit into each cell
+  bit        recording_releases = 0;
+  int        released_at[longint];           // model's released seeds after each core edge's strobe
+  int        crossing_at[longint];
 
   always @(posedge core_clk) begin
     core_edge++;
@@ -307,6 +310,10 @@ module segfind_tb;
       crossing_now = crossing;
       strobes_done++;
       expect_send(crossing);
+    end
+    if (recording_releases) begin
+      released_at[core_edge] = model.seeds_issued;
+      crossing_at[core_edge] = crossing_now;
     end
   endtask
 
@@ -690,6 +697,10 @@ module segfind_tb;
       return bits >= 'h10000 ? bits - 'h20000 : bits;
     endfunction
 
+    function int max(int a, int b);
+      return a > b ? a : b;
+    endfunction
+
     function int magnitude(int value);
       return value < 0 ? -value : value;
     endfunction
@@ -988,84 +999,161 @@ module segfind_tb;
 
     // TESTS
     // workload
-    int     poll_issued     = 0;
-    longint poll_edge       = 0;
-    bit     polling         = 0;
+    // A poll keeps the core edges of its transfer, between which the counter was sampled, the seeds that the
+    // model had released before the transfer began, and the crossings at both ends.
+    typedef struct {
+      longint start_edge;
+      longint end_edge;
+      int     issued;
+      int     released;
+      int     first_crossing;
+      int     crossing;
+    } poll_t;
+
+    poll_t polls[$];
+    int    poll_issued = 0;
+    bit    polling     = 0;
 
     task poll_seeds_issued();
       bit [31:0] value;
+      poll_t     poll;
       while (polling && !finished) begin
         reg_read(REG_COUNTERS + 16'(4 * C_SEEDS_ISSUED), value);
-        poll_edge   = (ahb_start_core + ahb_end_core) / 2;
+        poll.start_edge     = ahb_start_core;
+        poll.end_edge       = ahb_end_core;
+        poll.issued         = value;
+        poll.released       = released_at.exists(ahb_start_core - 1) ? released_at[ahb_start_core - 1] : 0;
+        poll.first_crossing = crossing_at.exists(ahb_start_core) ? crossing_at[ahb_start_core] : 0;
+        poll.crossing       = crossing_now;
+        polls.push_back(poll);
         poll_issued = value;
       end
     endtask
 
-    // The feed keeps 6 + 2 * LANES seeds between injection and issue. Most of them are still in the release
-    // delay or not yet seen in the polled count, and the rest wait for a lane, so the lanes never run dry. More
-    // would make seeds older at issue, and a long fit of an old seed then misses SEND_DELAY.
+    // Tracks are offered at a fixed rate of one every 15 / LANES crossings. Ideal lanes take the two seeds of a
+    // track in 48 / LANES core cycles (24 passes each), or 16 / LANES crossings, so the offer is a sixteenth
+    // above their rate. No lane can keep up with it, and a track is turned away while more than the valve's
+    // seeds lie between injection and issue. Turned-away tracks are shared out evenly among the eight phase
+    // classes of the 64-crossing time bin, so the fitted seeds keep the offered share of bin-edge crossings
+    // whatever the rate of the design.
+    //
+    // RELEASE_DELAY stays at 17, because the hits of tracks up to 15 crossings later can lie in a seed's drift
+    // window and the model fits at the release. SEND_DELAY is at its largest. SEED_MAX_AGE 80 leaves 47
+    // crossings for a fit, more than the 40 (ten passes) that the plan allows, because branches of this
+    // workload can take longer. The valve is what ideal lanes take in the 63 crossings between release and
+    // SEED_MAX_AGE, 15 seeds with two lanes.
     task test_workload();
-      int     tracks = 0;
-      int     last_track = -100;
-      longint start_edge = -1, end_edge = -1;
-      int     start_issued = 0, end_issued = 0;
-      int     refused;
-      int     outstanding = 0;
-      int     max_age = 100, send_delay = 127;
-      longint backlog = 0, samples = 0;
+      int     offered = 0, tracks = 0, turned = 0, unplaced = 0;
+      int     turned_in[8] = '{default: 0};
+      int     next_offer = 0;                  // 1/16 crossing
+      int     valve = 0, max_age = 80, send_delay = 127;
+      int     first = -1, last = -1;
+      int     track_crossing[$];
+      int     refused, lowest, starved, oldest, oldest_low, waiting, old, full, stale;
+      real    waiting_sum;
+      string  classes;
+      longint start_edge, end_edge;
       track   t;
 
-      void'($value$plusargs("outstanding=%d", outstanding));
+      void'($value$plusargs("valve=%d", valve));
       void'($value$plusargs("max_age=%d", max_age));
       void'($value$plusargs("send_delay=%d", send_delay));
       start_up(1);
-      if (outstanding <= 0) outstanding = 6 + 2 * lane_count;
+      if (valve <= 0) valve = (max_age - model.release_delay) * 3 * lane_count / 24;
       set_register(REG_SEED_MAX_AGE, max_age);
       set_register(REG_SEND_DELAY, send_delay);
       start_strobes(3, 0);
       phase = "workload";
+      recording_releases = 1;
       polling = 1;
       fork
         poll_seeds_issued();
       join_none
 
-      while (end_edge < 0 && !finished) begin
+      while (last < 0 && !finished) begin
         next_strobe();
-        if (crossing_now - last_track >= 3 && 2 * tracks - poll_issued <= outstanding - 2) begin
-          t = random_track(crossing_now, 1, 3, 0, 0);
-          if (t != null) begin
-            push_track(t);
-            tracks++;
-            last_track = crossing_now;
+        if (16 * crossing_now >= next_offer) begin
+          next_offer += 240 / lane_count;
+          offered++;
+          if (2 * tracks - poll_issued > valve && turned_in[(crossing_now & 63) / 8] <= turned / 8) begin
+            turned++;
+            turned_in[(crossing_now & 63) / 8]++;
+          end else begin
+            t = random_track(crossing_now, 1, 3, 0, 0);
+            if (t == null) unplaced++;
+            else begin
+              push_track(t);
+              tracks++;
+              track_crossing.push_back(crossing_now);
+            end
           end
         end
-        if (start_edge < 0 && poll_issued >= 200) begin
-          start_edge   = poll_edge;
-          start_issued = poll_issued;
-        end
-        if (start_edge >= 0 && poll_issued >= start_issued + 1000) begin
-          end_edge   = poll_edge;
-          end_issued = poll_issued;
-        end
-        // seeds past their release delay in the model but not yet seen issued
-        if (start_edge >= 0 && end_edge < 0) begin
-          backlog += model.seeds_issued - poll_issued;
-          samples++;
-        end
+        if (first < 0 && poll_issued >= 200) first = polls.size() - 1;
+        if (first >= 0 && poll_issued >= polls[first].issued + 1000) last = polls.size() - 1;
         if (crossing_now > 30000) fail("workload never issued 1,200 seeds");
       end
       polling = 0;
       wait (!ahb_lock);
+      recording_releases = 0;
 
       settle("workload");
       read_counter(C_BANK_REFUSED, refused);
+      read_counter(C_SEED_OLD, old);
+      read_counter(C_SEED_FULL, full);
+      read_counter(C_SEED_STALE, stale);
       check_counters("workload");
-      note($sformatf("case workload: %0d tracks, %0d seeds issued in %0d core cycles of steady state, BANK_REFUSED %0d",
-                     tracks, end_issued - start_issued, end_edge - start_edge, refused));
+      if (model.seeds_issued != 2 * tracks || model.seed_stale != 0 || model.seed_old != 0)
+        fail($sformatf("bench geometry: %0d tracks gave %0d seeds, %0d stale and %0d old", tracks, model.seeds_issued,
+                       model.seed_stale, model.seed_old));
+
+      // Between two polls no more seeds were issued than the later one counts, and none released by the model
+      // before the earlier one began was withdrawn, so their difference is a floor for the seeds waiting or in
+      // the fan-out throughout.
+      lowest      = 1 << 30;
+      starved     = 0;
+      waiting_sum = 0;
+      for (int k = first; k < last; k++) begin
+        waiting = polls[k].released - polls[k + 1].issued;
+        waiting_sum += waiting;
+        if (waiting < lowest) lowest = waiting;
+        if (waiting < 1) begin
+          if (starved == 0)
+            note($sformatf("case workload: no released seed shown waiting between core edges %0d and %0d",
+                           polls[k].start_edge, polls[k + 1].end_edge));
+          starved++;
+        end
+      end
+
+      // A seed first counted at a poll was issued before the poll ended, and the seeds of a track are issued in
+      // turn from the two queues.
+      oldest     = 0;
+      oldest_low = 0;
+      for (int k = 1; k < polls.size(); k++)
+        for (int n = polls[k - 1].issued; n < polls[k].issued && n / 2 < track_crossing.size(); n++) begin
+          oldest     = max(oldest, polls[k].crossing - track_crossing[n / 2]);
+          oldest_low = max(oldest_low, polls[k - 1].first_crossing - track_crossing[n / 2]);
+        end
+
+      start_edge = (polls[first].start_edge + polls[first].end_edge) / 2;
+      end_edge   = (polls[last].start_edge + polls[last].end_edge) / 2;
+      classes = "";
+      foreach (turned_in[i]) classes = {classes, $sformatf(" %0d", turned_in[i])};
+      note($sformatf("case workload: %0d tracks offered at one per %0.1f crossings, %0d fitted, %0d turned away (%s%s), %0d %s",
+                     offered, 15.0 / lane_count, tracks, turned, "by bin phase class:", classes, unplaced,
+                     "found no free cells"));
+      note($sformatf("case workload: %0d seeds issued in %0d core cycles of steady state, BANK_REFUSED %0d",
+                     polls[last].issued - polls[first].issued, end_edge - start_edge, refused));
       $display("LANES %0d, ideal %0d core cycles per 1000 seeds", lane_count, 24000 / lane_count);
-      $display("FIGURE cycles_per_kseed %0d", (end_edge - start_edge) * 1000 / (end_issued - start_issued));
-      print_breakdown(start_issued, end_issued, end_edge - start_edge, start_edge, refused);
-      $display("Released seeds not yet issued, mean over the window's strobes: %0.1f", real'(backlog) / samples);
+      $display("FIGURE cycles_per_kseed %0d", (end_edge - start_edge) * 1000 / (polls[last].issued - polls[first].issued));
+      print_breakdown(polls[first].issued, polls[last].issued, end_edge - start_edge, start_edge, refused);
+      $display("Saturation over the window's %0d poll intervals: released seeds not yet issued, at least %0d %s %0.1f",
+               last - first, lowest, "(floor from the polls), mean floor", waiting_sum / (last - first));
+      $display("Seed queues after the run: SEED_OLD %0d, SEED_FULL %0d, SEED_STALE %0d, oldest seed at its issue %0d to %0d %s",
+               old, full, stale, oldest_low, oldest, $sformatf("crossings (RELEASE_DELAY %0d, SEED_MAX_AGE %0d, SEND_DELAY %0d)",
+                                 model.release_delay, max_age, send_delay));
+      if (starved > 0)
+        fail($sformatf("workload not saturated: in %0d of %0d poll intervals no released seed was shown waiting",
+                       starved, last - first));
     endtask
 
     // CYCLE BREAKDOWN
@@ -1762,7 +1850,8 @@ module segfind_tb;
       hit_word_t word;
       bit [1:0]  valid;
       bit [39:0] first, second, wanted;
-      int        earlier, bad, crossing, predicted, branches;
+      int        earlier, bad, crossing, predicted, branches, start;
+      int        lower_bin_hits[2] = '{6, 5};
       int        distances[2] = '{59, 58};
       bit [39:0] words[4];
       bit [3:0]  sent, cut, short_;
@@ -1855,6 +1944,53 @@ module segfind_tb;
         expect_hits(crossing, 6 - k, $sformatf("hit in the other time bin %0d units from the prediction, cut %0d (%s)",
                                                residual, model.res_cut, pick(k == 0, "read", "not read")));
       end
+
+      // A crossing 48 into its bin period does not straddle, but a prediction on a cell edge lies 512 ticks past
+      // t0, in the next bin. The first step of the pair's branch predicts layer 2 on the edge of cell 25, and its
+      // hit, 8 units inside that cell, lies in blo, where the first read finds it.
+      phase = "prediction past the drift window";
+      crossing = crossing_now + 1;
+      while ((crossing & 63) != 48) crossing++;
+      wait_crossing(crossing);
+      t = line_track(crossing, 256 * 25 - 4, 2, 8'h0f);
+      t.offset[2] = 8;
+      t.place(model.vdrift);
+      directed(t, 2'b01, "prediction past the drift window");
+      start = crossing * 32;
+      if (((start + 512) >> 11) == (start >> 11) || ((start + model.drift_max) >> 11) != (start >> 11) ||
+          t.cells[2] != 25 || (t.tm[2] >> 11) != (start >> 11))
+        fail("bench geometry: prediction past the drift window");
+      push_track(t);
+      expect_hits(crossing, 4, "prediction 512 ticks past t0 without a straddle, hit read in blo");
+
+      // A crossing 60 into its bin period has e = 128, so dlo is 32 and dhi 33. The first step predicts layer 2
+      // in bhi, 4 or 5 units right of a cell edge, and the neighbour cell holds a hit in blo exactly at dlo from
+      // its wire (e - 1 ticks). With RES_CUT 100 that hit lies at the cut from the first prediction and is read
+      // in row 3. From the second it would fail the cut by one unit, so blo is out of reach and not read, and
+      // the branch goes on without it.
+      phase = "lower bin at dlo";
+      set_register(REG_RES_CUT, 100);
+      foreach (distances[k]) begin
+        int bin_edge, lower, neighbour;
+        crossing = crossing_now + 1;
+        while ((crossing & 63) != 60) crossing++;
+        wait_crossing(crossing);
+        t = line_track(crossing, 256 * (45 + 20 * k) + 4 + k, 0, 8'h5f);
+        start     = crossing * 32;
+        bin_edge      = 2048 - (start & 2047);
+        lower     = ((bin_edge - 1) * model.vdrift) >> 8;
+        neighbour = 132 + k;
+        t.cells[2] = 44 + 20 * k;
+        t.tm[2]    = 17'(start + bin_edge - 1);
+        directed(t, 2'b01, "lower bin at dlo");
+        if (t.cells[0] != 45 + 20 * k || bin_edge != 128 || lower != 32 || lower == ((bin_edge * model.vdrift) >> 8) ||
+            neighbour - lower != model.res_cut + k || 4 * (256 - neighbour) < bin_edge)
+          fail("bench geometry: lower bin at dlo");
+        push_track(t);
+        expect_hits(crossing, lower_bin_hits[k], $sformatf("hit in blo at dlo, %0d units from the prediction, cut %0d (%s)",
+                                                           neighbour - lower, model.res_cut, pick(k == 0, "read", "not read")));
+      end
+      set_register(REG_RES_CUT, 48);
 
       // Vertical tracks 88 units left of the layer-0 wires, clear of the time-bin edges. With hits in layers 0, 1, 6
       // and 7 the right branch of each seed misses four layers and reaches MIN_HITS at its last step, while the
@@ -2739,7 +2875,9 @@ module segfind_tb;
       set_register(REG_DRIFT_MAX, 32);
       set_register(REG_CELL_MARGIN, 127);
       // MIN_HITS 3 keeps the loaded lane's lone pairs from ending before their last layer, which reads bank 0.
+      // RES_CUT at its largest keeps the other time bin in reach, so that layer takes all four rows.
       set_register(REG_MIN_HITS, 3);
+      set_register(REG_RES_CUT, 1023);
       start_strobes(3, 0);
       phase = "bank conflicts";
       for (int loaded = 0; loaded < 2; loaded++)
