@@ -103,13 +103,16 @@ a seed every 12 cycles with no bank conflicts, 12,000 cycles for 1,000 seeds. Th
 eight and four lanes six. Passes that are refused by a bank conflict, and the extra reads at a cell
 or time-bin edge, come on top, and the steps of branches that are cut or end early are saved.
 
-The workload run of the testbench measures 12,756 cycles per 1,000 seeds (sign-off bench run at
-commit 4848b59, bench seed 1, 1,002 seeds in 12,782 core cycles of steady state). The run splits the
-figure from the passes of the seeds in its measuring window. Refused reads are BANK_REFUSED at the
-run's rate per seed, and idle lane slots are what is left. One pass a seed is worth 500 cycles with
-two lanes. The table sets the measurement beside the one taken before the retry rule and the early
-end of the interface note, and beside the model's estimate for both rules, which was made before
-the RTL changed.
+The workload run of the testbench measures 12,337 cycles per 1,000 seeds (bench seed 1, commit
+99f6dcd, RTL of 4848b59), and 12,319 to 12,362 over bench seeds 1 to 5. Its feed offers a track every
+15/LANES crossings, 1/16 above what two ideal lanes take, and turns tracks away evenly over the phases
+of the time bin while more than 15 seeds wait, so the mix of bin-edge crossings does not follow the
+design's speed. The run fails unless the polled issue count shows a released seed waiting in every
+interval of its window. It splits the figure from the passes of the seeds in that window. Refused
+reads are BANK_REFUSED at the run's rate per seed, and idle lane slots are what is left. One pass a
+seed is worth 500 cycles with two lanes. The table sets the measurement beside the one taken before
+the retry rule and the early end of the interface note, the model's estimate for both rules, and the
+first measurement with the old feed, which kept only 6 + 2*LANES seeds outstanding.
 
 .. list-table::
    :header-rows: 1
@@ -117,8 +120,10 @@ the RTL changed.
    * - Cycles per 1,000 seeds
      - Measured before the rules
      - Estimate with both rules
-     - Measured
+     - Old feed, 4848b59
+     - Saturating feed, seed 1
    * - 24 passes a seed
+     - 12,000
      - 12,000
      - 12,000
      - 12,000
@@ -126,41 +131,51 @@ the RTL changed.
      - -1,423
      - -1,362
      - -1,257
+     - -1,305
    * - steps left undone by branches that end early
      -
      - -1,120
      - -1,144
+     - -1,114
    * - row 1, other time bin
      - 1,670
      - 962
      - 809
+     - 1,069
    * - row 2, neighbour cell
      - 963
      - 831
      - 836
+     - 841
    * - row 3, both
      - 164
      - 38
      - 35
+     - 64
    * - refused reads
      - 625
      - 530
      - 478
+     - 614
    * - idle lane slots
      - 268
      - 227
      - 1,000
+     - 169
    * - total
      - 14,267
      - 12,106
      - 12,756
+     - 12,337
 
-About 1,000 of the measured cycles are idle lane slots. The design review (Third review) traces
-them to the workload's feed rather than to the design. The bench keeps 6 + 2*LANES seeds
-outstanding, 10 with two lanes, and now that a seed takes fewer passes this no longer keeps both
-lanes busy. A deeper feed leaves fewer slots idle, but it also changes the track density and with
-it the retries a seed. The feed is being reworked so that the run shows that it saturates the
-lanes. Until then 12,756 is the figure measured with the current feed, not the rate of the design.
+The old feed left about 1,000 idle lane slots, because with fewer passes a seed its 10 outstanding
+seeds no longer kept both lanes busy (Third review). The saturating feed leaves 111 to 169. It also
+brings tracks closer together, so more crossings straddle a bin edge than in the old window, and row 1
+costs about 260 cycles more. The goal of 12,000 is missed by about 3%. What is left above the 24 passes
+is mostly the retries at bin and cell edges and the refused reads between the lanes.
+
+The run sets SEED_MAX_AGE to 80 and SEND_DELAY to 127. At 87 one segment came late, so a fit in this
+workload can take longer than the 40 crossings that the send delay below allows for.
 
 The estimate took the model's passes for the hits of the run before the rules, with refused reads
 and idle slots at that run's share of the lane cycles. The measured steps, retries and refused reads

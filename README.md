@@ -54,7 +54,7 @@ Figures from the sign-off unless marked; r07e is the layout at commit `f62de5c` 
 | ECO frozen items | logic, ports, pins, outline kept | frozen passes | r07e, `f62de5c` |
 | Gate-level simulation | every run | 24 of 24 | r07e, `f62de5c` |
 | Lanes | 2 to 4, nearest 31,000 cells | LANES = 2 (50,042 logic cells; 56,700 with three) | r01, `34859a3` |
-| Sustained rate | 8,000 cycles per 1,000 seeds (three lanes), 12,000 with two | 12,756 with the bench's current feed; about 1,000 of them are lane slots left idle by its depth (6 + 2*LANES seeds) | sign-off bench run, test=workload, `4848b59` |
+| Sustained rate | 12,000 cycles per 1,000 seeds (two lanes) | 12,337 (12,319 to 12,362 over bench seeds 1 to 5), saturating workload | sign-off bench run, test=workload, `99f6dcd` |
 | Utilization at the floorplan | 50% (cells over core less macros) | 49.9% (69.9% with macros) at the floorplan; 56.3% and 73.8% after the ECO | r06, `6cf7821`; r07e |
 | Outline | 4:1 strip | core 3,865.92 x 967.68 um, die 3,886 x 990 um | r06, `9f10124` |
 | Testbench | every run passes | 16 of 16 bench items | r07e, `f62de5c` |
@@ -76,8 +76,7 @@ SRAM read and lane 0's bank requests), and three SRAM read outputs over their ca
 where the ECO's repair stopped;
 the clocks check (one ranking port register late by 0.64 ns, fabric_clk leaf slew at the typical
 corner), which run r06's tree passed and r07's does not; 72 dense bins after the ECO; the
-sustained rate, which misses the two-lane target by 6% with the bench's current feed, whose depth
-leaves about 1,000 lane slots idle; the cell count, 60% over the estimate (runs/r01_synthesis.rst).
+sustained rate, which misses the two-lane target by 3% in the saturating workload; the cell count, 60% over the estimate (runs/r01_synthesis.rst).
 Global routing sees no Metal5 track in one gcell column over each macro, for a reason not yet
 found, so every global route call and antenna repair allows congestion. A second ECO round on the
 ECO's own database did not run through (runs/r07_names_and_eco.rst).
