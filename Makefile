@@ -3,10 +3,11 @@ WORK_HOME := $(CURDIR)/build/segfind
 RESULTS := $(WORK_HOME)/results/ihp-sg13g2/segfind/base
 # The ECO variant: the routed base database repaired against the sign-off's parasitics.
 ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/segfind/eco
+ECO2_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/segfind/eco2
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
 SIGNOFF = signoff run signoff/segfind.toml -j $(NUM_CORES)
 
-.PHONY: synth floorplan place cts route final parasitics-base eco early test check-floorplan check-scan check-scan-shift check-reset-x \
+.PHONY: synth floorplan place cts route final parasitics-base eco parasitics-eco eco2 early test check-floorplan check-scan check-scan-shift check-reset-x \
 	check-utilization check-top-metal check-clock-skew checks power-sources signoff image
 
 # FLOW STAGES
@@ -34,6 +35,17 @@ eco: parasitics-base
 	    $(ORFS) FLOW_VARIANT=eco $(ECO_MARGINS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+
+# A second round starts from the first round's output, against the sign-off's extraction of the eco
+# variant. Its results are the eco2 variant; sign it off with '-D variant=eco2'.
+parasitics-eco:
+	$(SIGNOFF) -D variant=eco --only parasitics --out build/parasitics-eco
+
+eco2: parasitics-eco
+	ECO_START=../eco/6_1_fill ECO_SPEF_DIR=$(CURDIR)/build/parasitics-eco/parasitics \
+	    $(ORFS) FLOW_VARIANT=eco2 $(ECO_MARGINS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(ORFS) FLOW_VARIANT=eco2 do-6_report do-gds
+	cp $(ECO2_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_final.sdc
 
 # Run one stage again from the saved database before it (make redo-place).
 redo-%:
