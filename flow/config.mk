@@ -77,6 +77,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/pre_global_route.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/post_global_route.tcl
+# Each round reruns the router's first passes for ten minutes or more. Run r08 needed three: 9 nets
+# after the first route, then one net that a second round of diodes did not mend. What two rounds
+# leave goes to the ECO stage, which buffers a macro input beside its pin and repeats its own rounds.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # FINAL REPORT
 export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/post_final_report.tcl

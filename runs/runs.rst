@@ -109,3 +109,53 @@ its parasitics.
      - router clean; no antenna; drc passes
      - 3,865.92 x 967.68
      - 1.2651e6 (sign-off's cell_area_um2)
+   * - t1 trial: read registers, shared ties (r07's floorplan and RTL)
+     - uncommitted, see runs/r08_trials.rst
+     - global route
+     - -0.83 (fitted RC, global routing)
+     - -17.54
+     - not judged
+     - none (18 rounds, congestion allowed)
+     - not run
+     - 3,865.92 x 967.68
+     - not recorded
+   * - t3 trial: as t1, lane regions, SRAM input buffers, router's Metal5 fixed
+     - uncommitted, see runs/r08_trials.rst
+     - global route
+     - -1.44 (fitted RC, global routing)
+     - -20.66
+     - not judged
+     - none (6 rounds, no allowance)
+     - not run
+     - 3,865.92 x 967.68
+     - not recorded
+   * - t4 trial: lane boxes below the gain tables
+     - uncommitted, see runs/r08_trials.rst
+     - global placement, stopped (overflow 0.41 after 3,100 iterations)
+     -
+     -
+     -
+     -
+     -
+     - 3,865.92 x 967.68
+     -
+   * - r08 new retry rules, flow fixes of the r07e findings
+     - ``0030b8e`` (RTL ``4848b59``)
+     - synthesis to GDS (flow's own final report)
+     - -0.39 (flow); -0.792 (sign-off's SPEF)
+     - -1.51 (flow); -8.12 (sign-off's SPEF)
+     - -0.053 (sign-off's SPEF)
+     - none (6 rounds, no allowance)
+     - router clean; antenna clean after three rounds
+     - 3,865.92 x 967.68
+     - not recorded
+   * - r08e ECO on r08
+     - ``1c187e2``
+     - ECO, final report, GDS, whole sign-off run
+     - -1.190 (sign-off)
+     - -8.922 (sign-off)
+     - +0.018 (sign-off)
+     - none
+     - router clean; no antenna; drc passes
+     - 3,865.92 x 967.68
+     - 1.2463e6 (sign-off's cell_area_um2)
