@@ -106,8 +106,16 @@ layout::
 
 The repair met setup by its estimates, and the rerouted lane 1 nets then came out longer than
 estimated: the sign-off reads -1.190 ns on the ECO's layout, worse than the base's -0.792 ns. A second
-round (``make eco2``, variant eco2) was started from this output against its own extraction; its
-result is not part of this record.
+round (variant eco2, the commands of ``make eco2`` at 6 threads) started from this output against
+the sign-off's extraction of r08e::
+
+   [INFO FLW-0021] Start, with the sign-off's parasitics: setup WNS -1.190 ns, TNS -8.9 ns; hold WNS 0.018 ns
+   [INFO FLW-0021] After setup repair: setup WNS 0.237 ns, TNS 0.0 ns; hold WNS 0.018 ns
+   [INFO FLW-0022] 78 cells added, 0 removed, 26 resized, 0 moved; 194 nets to route again
+   [INFO FLW-0021] End, with the sign-off's parasitics for unchanged nets and estimates for the rest: setup WNS -1.413 ns, TNS -14.1 ns; hold WNS 0.030 ns
+
+It went the same way, worse by its own end figure, so it was not signed off. Repair in rounds does not
+converge while the lane 1 nets run round the table: the fix belongs in placement.
 
 Sign-off
 --------

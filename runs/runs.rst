@@ -159,3 +159,13 @@ its parasitics.
      - router clean; no antenna; drc passes
      - 3,865.92 x 967.68
      - 1.2463e6 (sign-off's cell_area_um2)
+   * - r08e2 second ECO round on r08e
+     - ``1c187e2``
+     - ECO (flow's end figure only; not signed off)
+     - -1.413 (flow, sign-off SPEF on unchanged nets)
+     - -14.1 (flow)
+     - +0.030 (flow)
+     - none
+     - router clean; no antenna
+     - 3,865.92 x 967.68
+     - not recorded
