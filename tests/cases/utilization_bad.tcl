@@ -38,12 +38,16 @@ switch $::env(CASE) {
     }
   }
   heavy {
-    # EVERY SMALL BUFFER SWAPPED FOR THE LARGEST
-    # This is what an oversized tree or repair does to the cell area, about 200,000 um2 more.
-    set large [$db findMaster sg13g2_buf_16]
+    # EVERY SMALL BUFFER AND INVERTER SWAPPED FOR THE LARGEST
+    # This is what an oversized tree or repair does to the cell area. Swapping only the smallest
+    # buffers added 200,000 um2, which after the tie cells were shared left the placement at 59.8%,
+    # just under the limit, so inverters and the next buffer sizes go too (about 390,000 um2).
+    set large_buffer [$db findMaster sg13g2_buf_16]
+    set large_inverter [$db findMaster sg13g2_inv_16]
     foreach inst [$block getInsts] {
-      if { [[$inst getMaster] getName] eq "sg13g2_buf_1" } {
-        $inst swapMaster $large
+      switch -- [[$inst getMaster] getName] {
+        sg13g2_buf_1 - sg13g2_buf_2 - sg13g2_buf_4 { $inst swapMaster $large_buffer }
+        sg13g2_inv_1 - sg13g2_inv_2 { $inst swapMaster $large_inverter }
       }
     }
   }
