@@ -4,7 +4,7 @@ RESULTS := $(WORK_HOME)/results/ihp-sg13g2/segfind/base
 # The ECO variant: the routed base database repaired against the sign-off's parasitics.
 ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/segfind/eco
 ECO2_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/segfind/eco2
-ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
+ORFS = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
 SIGNOFF = signoff run signoff/segfind.toml -j $(NUM_CORES)
 
 include eco/final.mk
@@ -24,7 +24,7 @@ final:
 # The sign-off extracts the base layout (its parasitics check only); flow/eco.tcl repairs it against
 # those SPEF files and routes what changed; the flow's final report and GDS steps then write the eco
 # variant's 6_final files, which the sign-off configuration names.
-parasitics-base:
+parasitics-base: final
 	$(SIGNOFF) -D variant=base --only parasitics --out build/parasitics-base
 
 # repair_design judges nets by the router's estimate, not by the SPEF: it left a 1,224 um scan hop
@@ -66,7 +66,7 @@ final-synth final-floorplan final-place final-cts final-route: final-src
 final-finish: final-src
 	$(FINAL_ORFS) FLOW_VARIANT=final finish
 
-final-parasitics:
+final-parasitics: final-finish
 	$(FINAL_SIGNOFF) -D variant=final --only parasitics --out build/parasitics-final
 
 final-eco: final-parasitics
@@ -144,26 +144,29 @@ check-floorplan:
 	ODB=$(RESULTS)/3_place.odb $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
 # OWN CHECKS ON THE FINAL LAYOUT
-# The final layout (6_*) is the eco variant's, earlier stages the base run's.
-STAGE_RESULTS ?= $(if $(filter 6_%,$(STAGE)),$(ECO_RESULTS),$(RESULTS))
+# The final layout (6_*) is the eco variant's, earlier stages the base run's. For the final revision:
+# make final-checks (the same checks on the final_eco variant, each writing to a folder of its own).
+CHECK_RESULTS ?= $(ECO_RESULTS)
+CHECK_TAG ?=
+STAGE_RESULTS ?= $(if $(filter 6_%,$(STAGE)),$(CHECK_RESULTS),$(RESULTS))
 STAGE_ODB = $(STAGE_RESULTS)/$(STAGE).odb
-FINAL_SPEF = $(wildcard $(ECO_RESULTS)/6_final.spef)
+CHECK_SPEF = $(wildcard $(CHECK_RESULTS)/6_final.spef)
 
 check-scan-shift:
-	NETLIST=$(ECO_RESULTS)/6_final.v python3 scripts/scan_shift.py
+	NETLIST=$(CHECK_RESULTS)/6_final.v SCAN_SHIFT_OUT=build/scan_shift$(CHECK_TAG) python3 scripts/scan_shift.py
 
 check-reset-x:
-	scripts/reset_x.sh $(ECO_RESULTS)/6_final.v
+	RESET_X_OUT=build/reset_x$(CHECK_TAG) scripts/reset_x.sh $(CHECK_RESULTS)/6_final.v
 
 check-utilization:
 	ODB=$(STAGE_ODB) openroad -exit -no_init -threads 1 scripts/utilization.tcl
 
 check-top-metal:
-	GDS=$(ECO_RESULTS)/6_final.gds $(PYTHON_EXE) scripts/check_top_metal.py
+	GDS=$(CHECK_RESULTS)/6_final.gds $(PYTHON_EXE) scripts/check_top_metal.py
 
 check-clock-skew:
 	status=0; for corner in slow fast; do \
-	    ODB=$(ECO_RESULTS)/6_final.odb SPEF=$(FINAL_SPEF) CORNER=$$corner openroad -exit -no_init -threads 2 scripts/clock_skew.tcl || status=1; \
+	    ODB=$(CHECK_RESULTS)/6_final.odb SPEF=$(CHECK_SPEF) CORNER=$$corner openroad -exit -no_init -threads 2 scripts/clock_skew.tcl || status=1; \
 	done; exit $$status
 
 # Every own check runs, and the target fails if any one did.
@@ -172,12 +175,40 @@ checks:
 	    $(MAKE) $$check || status=1; \
 	done; $(MAKE) check-utilization STAGE=6_final || status=1; exit $$status
 
+.PHONY: final-checks
+final-checks:
+	$(MAKE) checks CHECK_RESULTS=$(FINAL_ECO_RESULTS) CHECK_TAG=-final
+
 # The feed points follow the straps, so they are written again whenever the grid changes.
 power-sources:
 	ODB=$(RESULTS)/2_floorplan.odb TOML=signoff/power_sources.toml openroad -exit -no_init -threads 1 scripts/power_sources.tcl
 
-signoff: final eco
-	status=0; $(SIGNOFF) || status=1; $(MAKE) checks || status=1; exit $$status
+# SIGN-OFF OF BOTH REVISIONS AND THE RELEASE RUNS
+# make -j2 signoff builds the two revisions side by side (each flow call runs serially inside, at
+# NUM_CORES threads: the flow's make gets -j1), signs each off with its own checks, then runs the release bars on each. The
+# final revision's [frozen] check reads the base's ECO database, so its sign-off waits for 'eco'.
+# Every step runs, and the target fails if any one did; build/signoff-status lists them.
+STATUS = build/signoff-status
+
+.PHONY: signoff signoff-base signoff-final release
+signoff-base: final eco
+	mkdir -p $(STATUS)
+	$(SIGNOFF) && echo pass > $(STATUS)/base || echo FAIL > $(STATUS)/base
+	$(MAKE) checks && echo pass > $(STATUS)/base-checks || echo FAIL > $(STATUS)/base-checks
+
+signoff-final: final-finish final-eco eco
+	mkdir -p $(STATUS)
+	$(FINAL_SIGNOFF) && echo pass > $(STATUS)/final || echo FAIL > $(STATUS)/final
+	$(MAKE) final-checks && echo pass > $(STATUS)/final-checks || echo FAIL > $(STATUS)/final-checks
+
+release: signoff-base signoff-final
+	$(SIGNOFF) --release --out build/release-base && echo pass > $(STATUS)/release-base || echo FAIL > $(STATUS)/release-base
+	$(FINAL_SIGNOFF) --release --out build/release-final && echo pass > $(STATUS)/release-final || echo FAIL > $(STATUS)/release-final
+
+signoff: release
+	@for step in base base-checks final final-checks release-base release-final; do \
+	    echo "$$step: $$(cat $(STATUS)/$$step 2>/dev/null || echo 'FAIL (no result)')"; \
+	done; ! grep -L pass $(STATUS)/* | grep -q . && [ $$(ls $(STATUS) | wc -l) -eq 6 ]
 
 # LAYOUT PICTURE
 # make image STAGE=3_place PNG=runs/r03_place.png

@@ -118,8 +118,8 @@ module) and the IHP SG13G2 kit (in `$PDK_ROOT`). Only SIGNOFF PASS from `signoff
 | `make eco` | the sign-off's extraction of the base run, then the ECO on the routed database (`flow/eco.tcl`), its final report and GDS (flow variant `eco`, the layout that is signed off) |
 | `make eco2` | a second ECO round from the first round's output, against the sign-off's extraction of it (flow variant `eco2`; sign it off with `-D variant=eco2`) |
 | `make handoff` | the hand-off views in `build/handoff`: GDS, netlist, SPEF, abstract LEF, Liberty for the slow, typical and fast corners, resolved SDC of each mode |
-| `make checks` | our own checks on the final layout: scan shift, four-state reset, TopMetal2, clock skew at both corners, utilization |
-| `make signoff` | the flow to GDS, the ECO, the whole `signoff` run and `make checks` |
+| `make checks`, `make final-checks` | our own checks on the base's or the final revision's final layout: scan shift, four-state reset, TopMetal2, clock skew at both corners, utilization |
+| `make -j2 signoff` | both revisions from sources to GDS and ECO side by side, the whole `signoff` run and own checks of each, then `signoff run --release` of each; a line per step from `build/signoff-status`, and it fails if any step did |
 | `make power-sources` | writes the feed points of the IR check from the floorplan |
 | `make pin-tables` | writes the pin tables of doc/integration.rst from the final layout, and fails on an unplaced, off-edge or overlapping pin |
 | `make final-src` | the final revision's sources in `build/final/src`: rtl/, model/ and tb/ with `eco/final_*.patch` applied |
