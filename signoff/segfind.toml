@@ -18,6 +18,13 @@ start = "build/segfind/results/ihp-sg13g2/segfind/base/6_final.odb"
 keep = ["logic", "ports", "pins", "outline"]
 reason = "timing and electrical repair on the routed database"
 
+# BENCH RUNS BEYOND TWELVE
+# The main run list in design.json is full, so the ranking's drop cases run here.
+[[extra_bench]]
+top = "segfind_tb"
+files = ["model/segfind_model.sv", "tb/segfind_tb.sv"]
+plusargs = ["+test=ranking_drops"]
+
 # MODES
 [[mode]]
 name = "func"

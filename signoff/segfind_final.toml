@@ -37,7 +37,7 @@ figure = "bench_cycles_per_kseed_table"
 [[extra_bench]]
 top = "segfind_tb"
 files = ["build/final/src/model/segfind_model.sv", "build/final/src/tb/segfind_tb.sv"]
-plusargs = ["+test=both_resets +seed=5 +revision=final", "+test=arbitration +revision=final", "+test=ranking +revision=final", "+test=wrap +revision=final", "+test=bank_conflict +revision=final"]
+plusargs = ["+test=both_resets +seed=5 +revision=final", "+test=arbitration +revision=final", "+test=ranking +revision=final", "+test=wrap +revision=final", "+test=bank_conflict +revision=final", "+test=ranking_drops +revision=final"]
 
 # MODES
 [[mode]]

@@ -637,6 +637,7 @@ module segfind_tb;
 
     // COUNTERS
     int counter_expect[COUNTERS];              // bench-known values of counters that the model leaves out, -1 unknown
+    int overflow_dropped = 0;                  // queue drops from entries that overflow anyway, one less RANK_OVERFLOW each
 
     function void counter_defaults();
       foreach (counter_expect[i]) counter_expect[i] = 0;
@@ -651,7 +652,7 @@ module segfind_tb;
         C_SEED_STALE:    return model.seed_stale;
         C_BRANCH_CUT:    return model.branch_cut;
         C_BRANCH_SHORT:  return model.branch_short;
-        C_RANK_OVERFLOW: return model.rank_overflow;
+        C_RANK_OVERFLOW: return model.rank_overflow - overflow_dropped;
         C_SEG_SENT:      return model.seg_sent - seg_sent_adjust;
         C_SEEDS_ISSUED:  return model.seeds_issued;
         default:         return counter_expect[index];
@@ -2416,6 +2417,196 @@ module segfind_tb;
       check_counters("slope tie-break");
     endtask
 
+    // ranking drops
+    // Both hits of a lone pair lie in one cell number of layers 0 and 1, 240 ticks into the crossing, where the
+    // mean-timer puts the seed back at the crossing's start.
+    function hit_word_t pair_word(int crossing, int cell_index);
+      hit_word_t word = '0;
+      word.valid    = 8'h03;
+      word.cells[0] = 7'(cell_index);
+      word.cells[1] = 7'(cell_index);
+      word.tm[0]    = 17'(crossing * 32 + 240);
+      word.tm[1]    = 17'(crossing * 32 + 240);
+      return word;
+    endfunction
+
+    // Seeds and lanes are polled without strobes, which may be stopped.
+    task wait_issued_idle(input string what);
+      int issued;
+      for (int poll = 0; ; poll++) begin
+        read_counter(C_SEEDS_ISSUED, issued);
+        if (issued == model.seeds_issued) break;
+        if (poll > 2000) fail($sformatf("seeds of %s never issued: %0d of %0d", what, issued, model.seeds_issued));
+      end
+      wait_lanes_idle();
+      wait_core(20);
+    endtask
+
+    // A crossing sent in full leaves its words in the table. Every candidate of the next crossing then arrives
+    // after that crossing's send, and once they are all in, its send point is strobed a second time. The late
+    // candidates made no entry, so nothing may be sent.
+    task late_candidates();
+      int        crossing, late, send_point;
+      bit [1:0]  valid;
+      bit [39:0] first, second;
+
+      phase = "late candidates";
+      set_register(REG_MIN_HITS, 2);
+      crossing = crossing_now + 2;
+      wait_crossing(crossing);
+      push_word(pair_word(crossing, 10));
+      sent_words(crossing, valid, first, second);
+      if (valid == 0) fail("bench geometry: the first lone pair sent nothing");
+
+      // SEND_DELAY equal to RELEASE_DELAY makes every candidate late
+      set_register(REG_SEND_DELAY, model.release_delay);
+      crossing = crossing_now + 2;
+      while ((crossing & 63) > 40) crossing++;
+      wait_crossing(crossing);
+      late = model.seg_late;
+      push_word(pair_word(crossing, 30));
+      send_point = crossing + model.release_delay;
+      wait_crossing(send_point);
+      strobe_spacing = 0;
+      wait_issued_idle("the late pair");
+      late = model.seg_late - late;
+      if (late != 4) fail($sformatf("bench geometry: %0d of the late pair's segments late, expected 4", late));
+
+      manual_crossing = send_point;
+      manual_strobe   = 1;
+      wait (!manual_strobe);
+      wait_core(8);
+      counter_expect[C_SEG_LATE] = model.seg_late;
+      expect_counter(C_SEG_LATE, model.seg_late, "late candidates");
+      note($sformatf("case %0d late candidates: counted in SEG_LATE, and crossing %0d strobed again at its send point %s",
+                     late, crossing, "sends nothing"));
+      start_strobes(3, send_point + 1);
+      set_register(REG_SEND_DELAY, 80);
+      set_register(REG_MIN_HITS, 4);
+    endtask
+
+    // Sixteen crossings of two seeds each take the sixteen table entries in turn. With VDRIFT 0 the eight segments
+    // of a crossing are equal and come in back to back, and the four beyond the entry's size count in
+    // RANK_OVERFLOW, so a candidate lost on its way into a newly taken entry shows in that counter. Slow strobes
+    // keep every crossing in the table until the last one is in.
+    task entries_in_turn();
+      int crossing;
+
+      phase = "entries in turn";
+      set_register(REG_VDRIFT, 0);
+      set_register(REG_MIN_HITS, 2);
+      set_register(REG_SEED_MAX_AGE, 100);
+      set_register(REG_SEND_DELAY, 127);
+      strobe_spacing = 6;
+      crossing = crossing_now + 2;
+      while ((crossing & 63) > 16) crossing++;
+      for (int k = 0; k < 16; k++) begin
+        wait_crossing(crossing + 2 * k);
+        repeat (2) push_word(pair_word(crossing + 2 * k, 3 + 7 * k));
+      end
+      wait_crossing(crossing + 30 + model.release_delay);
+      wait_issued_idle("the sixteen crossings");
+      if (crossing_now >= crossing + 127) fail("bench timing: the first crossing was sent before the last one came in");
+      strobe_spacing = 3;
+      settle("entries in turn");
+      check_counters("entries in turn");
+      note("case sixteen entries taken in turn, eight equal candidates each: four kept, four counted in RANK_OVERFLOW");
+      restore_registers();
+    endtask
+
+    // With VDRIFT 0 the four branches of a lone pair start alike, so six seeds of one pair give 24 equal segments,
+    // and the entry keeps four of them whichever ones a full queue drops. The six seeds fill both lanes, which
+    // then send their segments in one run of cycles. Meanwhile fifteen strobes in consecutive cycles send fifteen
+    // older crossings, and each send holds the ranking's table read for a cycle. The latency of the lanes is not
+    // specified, so the rounds sweep the start of these strobes from the six passes of a branch on.
+    task queue_round(input int wait_cycles, output int dropped);
+      int          crossing, first, earlier;
+      hit_word_t   word;
+      bit [31:0]   seed;
+      bit [39:0]   fitted, alike;
+      int          sum, outcome;
+      pass_count_t tally;
+
+      read_counter(C_RANK_FULL, earlier);
+      // The older crossings are sent by strobes after the burst's release, and none of these crossings lies just
+      // before a time-bin edge, where every step takes two passes.
+      crossing = crossing_now + 123;
+      while ((crossing & 63) != 8) crossing++;
+      first = crossing - 121;
+
+      // older crossings two apart, a lone pair each
+      for (int i = 0; i < 15; i++) begin
+        wait_crossing(first + 2 * i);
+        push_word(pair_word(first + 2 * i, 12 + 7 * i));
+      end
+      // Their segments are all in before the burst, so that every drop comes out of the burst's entry.
+      wait_crossing(first + 2 * 14 + model.release_delay);
+      wait_issued_idle("the older crossings");
+      if (crossing_now >= crossing) fail("bench timing: older crossings still in the lanes at the burst");
+
+      word = pair_word(crossing, 3);
+      seed = seed_word(0, 3, word.tm[0], 3, word.tm[1]);
+      for (int branch = 0; branch < 4; branch++) begin
+        model.fit_branch(0, seed, word.tm[0], word.tm[1], branch >> 1, branch & 1, fitted, sum, outcome, tally);
+        if (branch == 0) alike = fitted;
+        if (seed[11:0] != 12'(crossing) || outcome != FIT_SENT || fitted != alike)
+          fail($sformatf("bench geometry: branch %0d of the lone pair at crossing %0d", branch, crossing));
+      end
+      wait_crossing(crossing);
+      repeat (6) push_word(word);
+
+      wait_crossing(crossing + model.release_delay);
+      strobe_spacing = 0;
+      wait_core(wait_cycles);
+      for (int i = 0; i < 15; i++) begin
+        manual_crossing = first + 2 * i + 127;
+        manual_strobe   = 1;
+        wait (!manual_strobe);
+      end
+      start_strobes(3, first + 2 * 14 + 128);
+      wait_issued_idle("the queue round");
+      read_counter(C_RANK_FULL, dropped);
+      dropped -= earlier;
+      if (dropped > 20) fail($sformatf("bench timing: %0d segments dropped, the entry may keep fewer than four", dropped));
+    endtask
+
+    task lane_queues_full();
+      int    dropped, total = 0, count = 0;
+      string rounds = "";
+
+      phase = "lane queues full";
+      set_register(REG_VDRIFT, 0);
+      set_register(REG_MIN_HITS, 2);
+      set_register(REG_RELEASE_DELAY, 5);
+      set_register(REG_SEED_MAX_AGE, 100);
+      set_register(REG_SEND_DELAY, 127);
+      for (int wait_cycles = 72; wait_cycles <= 160; wait_cycles += 8) begin
+        queue_round(wait_cycles, dropped);
+        total += dropped;
+        count++;
+        rounds = {rounds, $sformatf(" %0d", dropped)};
+      end
+      settle("lane queues full");
+      if (total == 0) fail("bench timing: no segment found its lane queue full");
+      counter_expect[C_RANK_FULL] = total;
+      overflow_dropped += total;
+      check_counters("lane queues full");
+      note($sformatf("case lane queues full: segments dropped and counted in RANK_FULL, by strobe wait from 72 cycles:%s", rounds));
+      note($sformatf("case lane queues full: %0d of %0d segments dropped, RANK_OVERFLOW lower by as many, words as the model's",
+                     total, 24 * count));
+      restore_registers();
+    endtask
+
+    task test_ranking_drops();
+      start_up(1);
+      start_strobes(3, 0);
+      late_candidates();
+      entries_in_turn();
+      lane_queues_full();
+      settle("ranking drops");
+      check_counters("ranking drops");
+    endtask
+
     // hit time wrap
     function bit near_cells(track t, track keep);
       for (int layer = 0; layer < 8; layer++) if (magnitude(t.cells[layer] - keep.cells[layer]) <= 3) return 1;
@@ -2921,6 +3112,7 @@ module segfind_tb;
       "arbitration":  runner.test_arbitration();
       "fit":          runner.test_fit();
       "ranking":      runner.test_ranking();
+      "ranking_drops": runner.test_ranking_drops();
       "wrap":         runner.test_wrap();
       "core_reset":   runner.test_core_reset();
       "fabric_reset": runner.test_fabric_reset();
