@@ -58,10 +58,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # At the 50% outline the default spread the centre's logic thin, and the ranking's paths grew by
 # over 2 ns. Packing it as tightly as at the first outline (0.69) or a little more keeps them short.
 export PLACE_DENSITY_LB_ADDON = 0.40
-# The target above (0.73) is below what the cells need: they fill 74.6% of the free area, 78% with
-# the pin allowance. Global placement never reaches its overflow goal and ends only when divergence
-# detection reverts it, near 0.19. The final revision at 8 threads diverged too slowly for that to
-# trigger (runs r10, r12), so it gets a target above the need. The base keeps its signed-off setting.
+# Global placement never reaches its overflow goal here. It ends only when the divergence check
+# reverts it, near 0.19 (run r12). The final revision at 8 threads diverged too slowly for that check
+# at the base's target (runs r10, r12). At 0.84 it ends the same way as the base, and run r13
+# repeated it exactly.
 ifeq ($(FLOW_VARIANT),final)
 export PLACE_DENSITY = 0.84
 export PLACE_DENSITY_LB_ADDON =
