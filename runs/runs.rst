@@ -219,3 +219,34 @@ its parasitics.
      - not run
      - 3,865.92 x 967.68
      - not recorded
+   * - r12 final revision placed at 8 threads, then at density 0.84
+     - ``700bdcd``, ``6f511aa``
+     - global placement at the base's target (stopped, overflow near 0.37), then at 0.84 to detailed
+       placement
+     - +0.67 (flow, ideal clocks, at 0.84)
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 3,865.92 x 967.68
+     - 850,065 movable; 17 bins over 90% at placement
+   * - r14 sustained-rate trials (RTL copies, bench only)
+     - ``6f511aa``
+     - Verilator bench runs of eight RTL variants; no layout
+     -
+     -
+     -
+     -
+     -
+     -
+     - best 11,480 to 11,600 cycles per 1,000 seeds (two bench runs fail)
+   * - r15 base placed at 0.84 without the routability phase (stopped)
+     - ``6f511aa``
+     - global placement at 2 threads, stopped at iteration 750 (overflow 0.27 to 0.30)
+     -
+     -
+     - not judged
+     - not run
+     - not run
+     - 3,865.92 x 967.68
+     - not recorded

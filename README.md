@@ -73,7 +73,7 @@ Figures from the sign-off unless marked; r09e is the layout at commit `449add1` 
 | Outline | 4:1 strip | core 3,865.92 x 967.68 um, die 3,886 x 990 um | r06, `9f10124` |
 | Testbench | every run passes | 16 of 16 bench items | r09e, `449add1` |
 | Coverage | 90% of lines and branches | 99.3% of lines, 99.2% of branches | r09e, `449add1` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 in the default draw; a second draw (`--seed 2`) leaves 6 survivors, 4 of them with no effect the specification makes observable | r09e, `449add1`; `99f6dcd` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 in the default draw; a second draw (`--seed 2`) catches 28 of 30 and 18 of 20, and none of its 4 survivors has an effect that the specification makes observable | r09e, `449add1`; seed 2 at `da36ef4` |
 | Own checks | scan shift, four-state reset, TopMetal2, clock skew, utilization | all pass on the final layout but utilization | r09e, `449add1` |
 
 ## Closed and open
@@ -92,15 +92,28 @@ slew), port skew.
 Open, each with its figure in `signoff/pending`: the sustained rate, which misses the two-lane
 target by 3% in the saturating workload (refused reads between the lanes and retries at bin and
 cell edges); 48 dense bins after the ECO, most over the ranking, where the rebuilt clock subtrees
-added 1,557 buffers; the cell count, 60% over the estimate (runs/r01_synthesis.rst). Two survivors
-of the second mutant draw have no test yet: a ranking queue that fills (ranking.sv:68), which the
-bench cannot fill from the ports, and the allocation of late candidates (ranking.sv:262), which the
-old workload caught and the saturating one does not. The rebuilt clock subtrees arrive up to 0.5 ns
+added 1,557 buffers; the cell count, 60% over the estimate (runs/r01_synthesis.rst). The rebuilt clock subtrees arrive up to 0.5 ns
 later than the builder's at the placement estimate; the sign-off passes with them, but the skew
 they add inside the ranking was not studied further.
 
 Final revision: specified, reviewed, bench, coverage and mutants pass; its layout was routed once
 (r09f) and is not signed off; no ECO, sign-off run or hand-off views yet. Release 1.0 is not made.
+
+## Mutant survivors
+
+The ranking's drop rules have their own bench run, `+test=ranking_drops`, in the `[[extra_bench]]`
+table of both sign-off configurations because the main run list is full. It strobes a crossing's
+send point a second time once its late candidates are in and expects nothing to be sent, fills the
+sixteen table entries in turn with eight equal candidates each and checks RANK_OVERFLOW, and fills
+the lane queues by sending fifteen crossings in consecutive cycles while both lanes deliver 24 equal
+segments, checking that RANK_FULL and RANK_OVERFLOW account for every segment. The lanes' latency
+is not specified, so the run sweeps the start of those sends over twelve rounds, and three of them
+drop segments. It catches the second draw's ranking.sv:68 and ranking.sv:262. The draw's other four
+survivors have no effect that the specification makes observable: two lost resets of pipeline flags
+that any core reset of 24 cycles flushes, a gain-table read during a write that shows only on
+`ahb_hrdata` in the write's last cycle (not defined for writes), and the fan-out's same-address
+check in bank 1, whose order against a hit write in the same cycle the specification leaves open.
+The extra run counts only under coverage and mutants; `--only lock,design,bench` does not run it.
 
 ## Use
 
