@@ -76,16 +76,16 @@ final-eco: final-parasitics
 	cp $(WORK_HOME)/results/ihp-sg13g2/segfind/final_eco/6_1_fill.sdc $(WORK_HOME)/results/ihp-sg13g2/segfind/final_eco/6_final.sdc
 
 # A second round of the final revision's ECO, against the sign-off's extraction of final_eco; its
-# results are flow variant final_eco2 (sign it off with '-D variant=final_eco2'). Its hold margin is
-# 0.12 ns: on r13fe the repair read the worst scan hop 0.086 ns better than the sign-off did.
-FINAL_ECO2_MARGINS = $(ECO_MARGINS) HOLD_SLACK_MARGIN=0.12
+# results are flow variant final_eco2 (sign it off with '-D variant=final_eco2'). The hold repair read
+# r13fe's two missing scan hops as met and left them, so a delay cell goes in front of each pin of
+# flow/final_hold_pins.txt.
 .PHONY: final-parasitics-eco final-eco2
 final-parasitics-eco:
 	$(FINAL_SIGNOFF) -D variant=final_eco --only parasitics --out build/parasitics-final-eco
 
 final-eco2: final-parasitics-eco
-	ECO_START=../final_eco/6_1_fill ECO_SPEF_DIR=$(CURDIR)/build/parasitics-final-eco/parasitics \
-	    $(FINAL_ORFS) FLOW_VARIANT=final_eco2 $(FINAL_ECO2_MARGINS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
+	ECO_START=../final_eco/6_1_fill ECO_SPEF_DIR=$(CURDIR)/build/parasitics-final-eco/parasitics ECO_HOLD_PINS=$(CURDIR)/flow/final_hold_pins.txt \
+	    $(FINAL_ORFS) FLOW_VARIANT=final_eco2 $(ECO_MARGINS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(FINAL_ORFS) FLOW_VARIANT=final_eco2 do-6_report do-gds
 	cp $(WORK_HOME)/results/ihp-sg13g2/segfind/final_eco2/6_1_fill.sdc $(WORK_HOME)/results/ihp-sg13g2/segfind/final_eco2/6_final.sdc
 

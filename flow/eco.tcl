@@ -237,6 +237,28 @@ repair_timing_helper -setup
 report_state "After setup repair"
 repair_timing_helper -hold
 report_state "After hold repair"
+
+# HOLD DELAYS BY NAME
+# The repair can read a scan hop as met that the sign-off does not (run r13fe: -0.054 ns at the fast
+# corner, read as +0.031 ns after the repair). A delay cell goes in front of each pin named in the
+# file ECO_HOLD_PINS, one pin a line.
+if { [env_var_exists_and_non_empty ECO_HOLD_PINS] } {
+  set stream [open $::env(ECO_HOLD_PINS)]
+  set hold_pins [split [string trim [read $stream]] "\n"]
+  close $stream
+  # insert_buffer crashes without names for the new cell and net
+  set hold_index 0
+  foreach pin_name $hold_pins {
+    set pin [get_pins $pin_name]
+    if { [llength $pin] != 1 } {
+      utl::error FLW 56 "Hold pin $pin_name matches [llength $pin] pins"
+    }
+    incr hold_index
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+      -buffer_name eco_hold_$hold_index -net_name eco_hold_net_$hold_index
+  }
+  report_state "After [llength $hold_pins] hold delays by name"
+}
 buffer_macro_inputs $macro_antennas
 
 # Legalise the new and resized cells only.

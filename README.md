@@ -9,31 +9,38 @@ crossing to the link block. An AHB-Lite slave on the 40 MHz slow-control clock h
 configuration, the gain tables and the counters. The block is flat, about 50,000 logic cells and
 12 SRAM macros in a 4:1 strip.
 
-![Routed layout after the ECO, run r09e: SRAMs, cell density, pins, the core_clk trunk and taps (magenta) and fabric_clk (orange)](runs/r09e_route.png)
+![Routed layout of the base revision after the ECO, run r13e: SRAMs, cell density, pins, the core_clk trunk and taps (magenta) and fabric_clk (orange)](runs/r13e_route.png)
 
-The design is **not signed off**. The latest layout of the base revision (run r09e: placement to
-routing with the flow at commit `cb7f022` from r08's synthesis and floorplan, RTL of `4848b59`, then
-the ECO on the routed database at `449add1`) has been through the whole `signoff` run with
-`--record`, which ended
-`SIGNOFF FAIL segfind (not signed off): 27 passed; failed: slack, clocks; open: goals`.
-slack and clocks failed only because their pending rows had nothing left under them: setup
-(+0.258 ns at the slow corner), hold (+0.008 ns at the fast corner), slew, capacitance and fanout
-pass at every corner and mode, and so do port skew and clock slew (124.7 ps at the typical corner
-against 150). The two rows have since been removed, and `signoff run --only lock,slack,clocks,goals`
-on the same layout then passed slack (30 of 30) and clocks (16 of 16); goals cannot be judged with
-`--only` (runs/r09_lanes_and_clock_tree.rst). What stays open is the
-throughput goal, 3% over (12,337 against 12,000 cycles per 1,000 seeds), and our own utilization
-check (48 dense bins). Both are listed in `signoff/pending`. The run is recorded in
-runs/r09_lanes_and_clock_tree.rst and the report excerpt in runs/r09e_signoff.txt.
+The design is **not signed off**, and release 1.0 is not made. Both revisions were built from a
+clean checkout (run r13, runs/r13_clean_checkout.rst). The run did not go through as one `make
+signoff`: the final revision's global placement did not end at the base's settings and was
+stopped, and the steps after it ran one by one from later commits with the same flow inputs.
 
-The final revision (velocity offsets, doc/interface.rst section Velocity offsets) is specified,
-reviewed (doc/design_review.rst, Final revision review), patched in `eco/` and passes lock, design,
-bench, coverage and mutants in `signoff/segfind_final.toml`. Its first layout (run r09f, RTL patch of
-`e5a2ba4`) is routed with no overflow and no DRC violation in the base's outline and pins, setup
-+0.23 ns by the flow's own extraction, and has not been through the ECO or the sign-off. The ID
-change of `11811c0` came after it, so the final revision is to be laid out again before its
-sign-off. `make handoff` wrote the base revision's views from r09e (not committed); the final
-revision has none yet.
+The base revision (run r13e: flow at `700bdcd`, ECO and sign-off at `2168547`) ended
+`SIGNOFF OPEN segfind (not signed off): 30 passed; open: goals`. Setup (+0.334 ns at the slow
+corner), hold (+0.0085 ns at the fast corner), clocks, electrical, DRC, LVS, antennas, IR drop and
+the record check against r09e pass. The throughput goal stays open at 12,337 against 12,000 cycles
+per 1,000 seeds after three attempts (runs/r14_rate_trials.rst). Our own checks pass except
+utilization, with 46 dense bins. Its `--release` run ended `SIGNOFF FAIL ... failed: goals`, since
+nothing may be open at a release. The excerpt is in runs/r13e_signoff.txt.
+
+![Routed layout of the final revision after the ECO, run r13fe](runs/r13fe_route.png)
+
+The final revision (run r13fe: flow at `6f511aa`, ECO and sign-off at `2168547`, RTL of the base
+with eco/final_rtl.patch) lies in the base's outline with the base's pins: the frozen check against
+r13e passes (ports, pins, outline). It ended `SIGNOFF FAIL segfind-final (not signed off): 28
+passed; failed: slack; open: goals`. Setup passes (+0.302 ns at the slow corner), and so do clocks,
+DRC, LVS, antennas, IR drop, bench, coverage and mutants. Hold misses by 0.054 ns at the fast corner
+on two endpoints, the worst a scan hop from the register block into the ranking. The ECO's hold
+repair read that hop as met and left it, and a second round, stopped before routing, read it the
+same way. It is listed in `signoff/pending`. Its sustained rate equals the base's (12,337, and
+12,182 with a table written), which meets the revision's own goal but not the locked 12,000. Own
+checks pass except utilization, with 124 dense bins: its placement density had to be raised to 0.84
+for global placement to end (run r12), which packs the cells tighter. Its `--release` run is in
+runs/r13_clean_checkout.rst.
+
+`make handoff` and `make final-handoff` wrote the views of both revisions from r13e and r13fe (not
+committed). The pin tables written from both final layouts are identical (doc/integration.rst).
 
 ## Outline and freeze
 
@@ -47,57 +54,61 @@ doc/design_review.rst, Third review).
 
 ## Targets and results
 
-Figures from the sign-off unless marked; r09e is the layout at commit `449add1` (flow at
-`cb7f022`, RTL at `4848b59`).
+Figures from the sign-off unless marked, from the clean-checkout run r13: the base revision's r13e
+(flow at `700bdcd`, ECO and sign-off at `2168547`) and the final revision's r13fe (flow at `6f511aa`,
+ECO and sign-off at `2168547`).
 
-| Target | Required | Measured | Run, commit |
+| Target | Required | Base revision | Final revision |
 |---|---|---|---|
-| Core clock | 120 MHz (8.333 ns) at 1.08 V, 125 C, 5% OCV, 250 ps setup uncertainty | met: setup +0.258 ns at the slow corner (worst a quasi-static setting register into a seed finder), TNS 0 | r09e, `449add1` |
-| Hold | met at every corner | met (worst +0.008 ns, fast corner) | r09e, `449add1` |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | met; SRAM read outputs drive at most 9.9 fF against 64 fF | r09e, `449add1` |
-| Clock tree | taps within 100 ps, port registers within 300 ps of the mean; sign-off's clocks check | taps within 93 ps (slow) and 54 ps (fast); 428 port registers within 300 ps (own check); sign-off's port skew 0.154 ns against 0.5, clock slew 124.7 ps against 150 at the typical corner | r09e, `449add1` |
-| SRAM clock lead | about 1.0 ns | 0.759 to 0.952 ns (slow), 0.330 to 0.452 ns (fast), own check | r09e, `449add1` |
-| Port budgets, constraints | locked limits | sdc, constrained, exceptions pass | r09e, `449add1` |
-| Global route | no overflow | none, without any congestion allowance; setup +0.12 ns by the flow | r09, `cb7f022` |
-| Routing, DRC of the router | clean | routing passes | r09e, `449add1` |
-| Antennas | clean | passes | r09e, `449add1` |
-| DRC | clean | the kit's main rules pass (590 rules; extra rules and density not run, as the configuration sets for over 10,000 cells) | r09e, `449add1` |
-| LVS | clean | passes (SRAMs as black boxes) | r09e, `449add1` |
-| Static IR drop | 3% per rail | 0.15% on VDD and VSS, fed at 868 points standing for the chip's grid | r09e, `449add1` |
-| Netlist against RTL | equal | rtl and equiv pass (6 of 10,536 rtl register next states by 64 random runs of 20,000 cycles) | r09e, `449add1` |
-| ECO frozen items | logic, ports, pins, outline kept | frozen passes | r09e, `449add1` |
-| Gate-level simulation | every run | 24 of 24 | r09e, `449add1` |
-| Lanes | 2 to 4, nearest 31,000 cells | LANES = 2 (50,042 logic cells; 56,700 with three) | r01, `34859a3` |
-| Sustained rate | 12,000 cycles per 1,000 seeds (two lanes) | 12,337 (12,319 to 12,362 over bench seeds 1 to 5), saturating workload | sign-off run of r08e, test=workload, `99f6dcd` |
-| Utilization at the floorplan | 50% (cells over core less macros) | 49.9% (69.9% with macros) at the floorplan (r06); 55.2% and 73.1% after the ECO, 48 bins of 50 um above 90% (own check fails) | r06, `6cf7821`; r09e, `449add1` |
-| Outline | 4:1 strip | core 3,865.92 x 967.68 um, die 3,886 x 990 um | r06, `9f10124` |
-| Testbench | every run passes | 16 of 16 bench items | r09e, `449add1` |
-| Coverage | 90% of lines and branches | 99.3% of lines, 99.2% of branches | r09e, `449add1` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 in the default draw; a second draw (`--seed 2`) catches 28 of 30 and 18 of 20, and none of its 4 survivors has an effect that the specification makes observable | r09e, `449add1`; seed 2 at `da36ef4` |
-| Own checks | scan shift, four-state reset, TopMetal2, clock skew, utilization | all pass on the final layout but utilization | r09e, `449add1` |
+| Core clock | 120 MHz (8.333 ns) at 1.08 V, 125 C, 5% OCV, 250 ps setup uncertainty | met: setup +0.334 ns at the slow corner (worst the bridge's read data into the AHB slave), TNS 0 | met: setup +0.302 ns, TNS 0 |
+| Hold | met at every corner | met (worst +0.0085 ns, fast corner) | **missed**: -0.054 ns (fast) and -0.012 ns (typical) on 2 endpoints, listed |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | met | met |
+| Clock tree | taps within 100 ps, port registers within 300 ps of the mean; sign-off's clocks check | taps within 91 ps (slow) and 53 ps (fast); 428 port registers within 300 ps (own check); port skew 0.152 ns against 0.5, clock slew 116.8 ps against 150 | taps within 54 ps (slow) and 36 ps (fast); 428 port registers within 300 ps; port skew 0.187 ns, clock slew 92.7 ps |
+| SRAM clock lead | about 1.0 ns | 0.760 to 0.943 ns (slow), 0.331 to 0.446 ns (fast), own check | 0.710 to 1.014 ns (slow), 0.292 to 0.455 ns (fast) |
+| Port budgets, constraints | locked limits | sdc, constrained, exceptions pass | pass |
+| Global route | no overflow | none, setup +0.111 ns by the flow | none, setup +0.163 ns by the flow |
+| Routing, antennas, DRC, LVS | clean | pass (the kit's main rules; extra rules and density not run, as the configuration sets for over 10,000 cells; SRAMs as black boxes) | pass |
+| Static IR drop | 3% per rail | 0.15%, fed at 868 points standing for the chip's grid | 0.18% |
+| Netlist against RTL | equal | rtl and equiv pass (6 of 34,914 compare points rest on 20,000 random cycles) | pass |
+| Frozen items | ECO: logic, ports, pins, outline; final: the base's ports, pins and outline | frozen passes | frozen passes against r13e |
+| Gate-level simulation | every run | 24 of 24 | 24 of 24 |
+| Lanes | 2 to 4, nearest 31,000 cells | LANES = 2 (50,280 logic cells) | 51,065 logic cells (+1.6%) |
+| Sustained rate | 12,000 cycles per 1,000 seeds (two lanes) | **missed**: 12,337 (12,319 to 12,362 over bench seeds 1 to 5), listed | **missed**: 12,337 with the table zero, 12,182 with a table written; equal to the base as the revision's own goal asks |
+| Utilization | 50% at the floorplan (cells over core less macros) | 49.9% at the floorplan (r06); 55.2% and 73.1% after the ECO; **46 bins** of 50 um above 90% (own check fails) | 55.6% and 73.4%; **124 bins** above 90% |
+| Outline | 4:1 strip | core 3,865.92 x 967.68 um, die 3,886 x 990 um | the same |
+| Testbench, coverage | every run; 90% of lines and branches | 16 of 16; 99.3% of lines, 99.2% of branches | 16 of 16; 99.3%, 99.2% |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20; the second draw (`--seed 2`, at `da36ef4`) 28 of 30 and 18 of 20, its 4 survivors not observable by the specification | 30 of 30 and 20 of 20 |
+| Own checks | scan shift, four-state reset, TopMetal2, clock skew, utilization | all pass but utilization | all pass but utilization |
+| Sign-off verdict | SIGNOFF PASS | OPEN, 30 passed; open: goals | FAIL, 28 passed; failed: slack; open: goals |
 
 ## Closed and open
 
 Closed: specification and plan with their derivations, reference model, full RTL, self-checking
-testbench, per-mode constraints, the flow from synthesis to GDS with our own floorplan, macro,
-pin, grid, scan, clock tree and tie placement scripts, the ECO on the routed database, the
-hand-off views of the base revision (r09e), the outline, coverage and mutants in CI, and our own checks (scan shift,
-four-state reset, utilization and density, clock skew, TopMetal2), each shown failing on a bad
-input.
+testbench, per-mode constraints, the flow from synthesis to GDS with our own floorplan, macro, pin,
+grid, scan, clock tree and tie placement scripts, the ECO on the routed database, the hand-off
+views of both revisions (r13e, r13fe), the outline, coverage and mutants in CI, and our own checks
+(scan shift, four-state reset, utilization and density, clock skew, TopMetal2), each shown failing
+on a bad input. For the base revision, everything the sign-off judges passes but the throughput
+goal, and it repeats from a clean checkout (r13e against r09e: record check 16 of 16).
 
-Closed in r09e: setup and hold at every corner (the lane boxes below their gain tables), clock slew
-at the typical corner (gated subtrees rebuilt from compact groups of flops, clock drivers sized by
-slew), port skew.
+Open, each with its figure in `signoff/pending`:
 
-Open, each with its figure in `signoff/pending`: the sustained rate, which misses the two-lane
-target by 3% in the saturating workload (refused reads between the lanes and retries at bin and
-cell edges); 48 dense bins after the ECO, most over the ranking, where the rebuilt clock subtrees
-added 1,557 buffers; the cell count, 60% over the estimate (runs/r01_synthesis.rst). The rebuilt clock subtrees arrive up to 0.5 ns
-later than the builder's at the placement estimate; the sign-off passes with them, but the skew
-they add inside the ranking was not studied further.
+- The sustained rate misses the two-lane target by 3% in both revisions. Three attempts are
+  recorded (the retry rule and the early branch end in the design, eight RTL trials in
+  runs/r14_rate_trials.rst). Reading the other time bin through the bank's write port reaches
+  11,480 to 11,690 in simulation but needs a specification change, bench changes, a review and
+  both layouts again.
+- Dense bins: 46 in the base and 124 in the final revision after the ECO. Global placement never
+  reaches its overflow goal on this floorplan and ends only through the placer's divergence check
+  (runs/r12_global_placement.rst); the cause was not found, and the final's denser target adds bins.
+- The final revision's hold at the fast and typical corners on two endpoints (0.054 ns), which the
+  ECO's repair reads as met.
+- The cell count is 60% over the estimate (runs/r01_synthesis.rst).
+- The rebuilt clock subtrees arrive up to 0.5 ns later than the builder's at the placement
+  estimate. The sign-off passes with them, but the skew they add inside the ranking was not
+  studied further.
 
-Final revision: specified, reviewed, bench, coverage and mutants pass; its layout was routed once
-(r09f) and is not signed off; no ECO, sign-off run or hand-off views yet. Release 1.0 is not made.
+Release 1.0 is not made: both `--release` runs fail on the open items.
 
 ## Mutant survivors
 
@@ -157,5 +168,5 @@ reads the clock-pin slew itself.
 - eco/: the final revision's RTL, model and testbench changes as patches, its design description
   and the make fragment that applies them.
 - runs/: the run table and the records of the runs that decided something. runs/signoff.csv is
-  written by `signoff run signoff/segfind.toml --record` (run r09e) and holds the figures that the
-  sign-off's record check compares each later run with.
+  written by `--record` runs (the base's rows by run r09e, the final revision's by run r13fe) and
+  holds the figures that the sign-off's record check compares each later run with.
