@@ -250,6 +250,13 @@ three in four such pairs are of one seed (the fourth takes the last branch of on
 of the next, which mostly start in another layer). We expect a net gain of about 25 cycles, less if
 retries bring the pair back onto one bank later, so the estimate stays near 12,080.
 
+A third attempt measured eight changes of the RTL on copies (runs/r14_rate_trials.rst). Scheduling
+at issue cannot recover the refused reads, because holding a branch only turns them into idle slots.
+Reading the other time bin's word through the bank's write port, in a cycle in which the bank writes
+nothing, removes most row-1 and row-3 passes and gives 11,480 to 11,690 over bench seeds 1 to 5. It
+keeps every result of the model, but it changes the read rule of the interface note, two runs of the
+bench and the SRAM read budget, and it is not in the design.
+
 Sizes and margins
 -----------------
 

@@ -72,3 +72,69 @@ The record check passed against r09e's figures (16 of 16). The goal bench_cycles
 open at 12,337 against 12,000. Our own checks pass (scan shift, four-state reset, TopMetal2, clock
 skew at both corners) except utilization, with 46 bins above 90%. The excerpt is in
 runs/r13e_signoff.txt.
+
+Final revision (r13f, ECO r13fe)
+--------------------------------
+
+Global placement at 0.84 repeated run r12 exactly (reverted to iteration 1,951, overflow 0.192).
+The clock tree rebuilt the gated subtrees as in the base, and global routing ended with no overflow
+and setup +0.163 ns, hold +0.025 ns by the flow. Detailed routing at 8 threads took 85 minutes with
+two antenna rounds and ended with no violation. The flow's final report read +0.458 ns.
+
+The ECO started from the sign-off's extraction at setup +0.169 ns and hold -0.052 ns, added 42
+cells and ended at +0.258 and +0.031 ns by its own reckoning. The sign-off disagreed on hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r13e (base)
+     - r13fe (final)
+   * - verdict
+     - OPEN, 30 passed; open: goals
+     - FAIL, 28 passed; failed: slack; open: goals
+   * - setup, slow corner
+     - +0.334 ns
+     - +0.302 ns
+   * - hold, fast corner
+     - +0.0085 ns
+     - -0.054 ns (2 endpoints)
+   * - clock slew, typical corner
+     - 116.8 ps
+     - 92.7 ps
+   * - port skew
+     - 0.152 ns
+     - 0.187 ns
+   * - IR drop
+     - 0.15%
+     - 0.18%
+   * - logic cells (synthesis)
+     - 50,280
+     - 51,065
+   * - cell area
+     - 1.2408e6 um2
+     - 1.2492e6 um2
+   * - power
+     - 63.0 mW
+     - 63.3 mW
+   * - bench_cycles_per_kseed
+     - 12,337
+     - 12,337 (12,182 with a table written)
+   * - dense bins (own check)
+     - 46
+     - 124
+
+The frozen check against r13e passed (ports, pins and outline), and the pin tables written from
+both layouts are identical. The record check had no rows for the final revision yet, so this run
+wrote them (``--record``) and compared nothing.
+
+The two hold misses are scan hops into SCD pins: ``u_reg_block/g_counter[6].count[9]`` to
+``u_ranking/g_entry[1].count[1]`` (-0.054 ns fast, -0.012 ns typical) and one into
+``u_reg_block/g_setting[6].value[2]`` (-0.001 ns fast). The ECO's timing read the first at -0.052 ns
+before its hold repair. The repair inserted one hold buffer elsewhere and reported every endpoint
+met, with no cell on this hop. A second round (``make final-eco2``, sign-off extraction of r13fe)
+found the same endpoint at -0.054 ns and again reported it met after adding nothing, and was stopped.
+With a hold margin of 0.12 ns instead it found 1,468 endpoints under the margin, and it was stopped
+before it added hundreds of delay cells. Why the repair's view of this hop moves by 0.086 ns without
+a change was not found. The ECO now takes a list of pins to put a delay cell in front of
+(``ECO_HOLD_PINS``, ``flow/final_hold_pins.txt``).

@@ -230,6 +230,26 @@ its parasitics.
      - not run
      - 3,865.92 x 967.68
      - 850,065 movable; 17 bins over 90% at placement
+   * - r13/r13e base from a clean checkout, ECO
+     - ``700bdcd`` (flow), ``2168547`` (ECO, sign-off)
+     - synthesis to GDS, ECO, whole sign-off run, own checks, release run
+     - +0.334 (sign-off)
+     - 0 (sign-off)
+     - +0.0085 (sign-off)
+     - none
+     - router clean; drc passes
+     - 3,865.92 x 967.68
+     - 1.2408e6 (sign-off); 46 dense bins
+   * - r13f/r13fe final revision from a clean checkout, ECO
+     - ``6f511aa`` (flow), ``2168547`` (ECO, sign-off)
+     - placement to GDS, ECO, whole sign-off run, own checks, release run
+     - +0.302 (sign-off)
+     - 0 (sign-off)
+     - -0.054 (sign-off, 2 endpoints)
+     - none
+     - router clean; drc passes
+     - 3,865.92 x 967.68
+     - 1.2492e6 (sign-off); 124 dense bins
    * - r14 sustained-rate trials (RTL copies, bench only)
      - ``6f511aa``
      - Verilator bench runs of eight RTL variants; no layout
