@@ -138,3 +138,16 @@ With a hold margin of 0.12 ns instead it found 1,468 endpoints under the margin,
 before it added hundreds of delay cells. Why the repair's view of this hop moves by 0.086 ns without
 a change was not found. The ECO now takes a list of pins to put a delay cell in front of
 (``ECO_HOLD_PINS``, ``flow/final_hold_pins.txt``).
+
+Release runs
+------------
+
+``signoff run ... --release`` on each configuration, on the same layouts:
+
+.. code-block:: text
+
+   SIGNOFF FAIL segfind (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, faults
+   SIGNOFF FAIL segfind-final (not signed off): 29 passed; failed: slack, goals; not applicable: rebuilt, levels, faults
+
+At a release nothing may be open, so the pending rows no longer turn a miss into an open item. The
+final's record check passed there against the rows that its first run wrote.
