@@ -151,3 +151,40 @@ Release runs
 
 At a release nothing may be open, so the pending rows no longer turn a miss into an open item. The
 final's record check passed there against the rows that its first run wrote.
+
+Second ECO round of the final revision (r13fe2)
+-----------------------------------------------
+
+``make final-eco2`` at ``99e60d8`` ran the ECO again from r13fe against the sign-off's extraction of
+r13fe, with a delay cell (sg13g2_dlygate4sd3_1) in front of the two SCD pins named in
+``flow/final_hold_pins.txt``. The repair itself again read the first hop as met without change, and
+the named delays then went in. Five cells were added (three by the slew and capacitance repair),
+ten nets routed again, and detailed routing ended with no violation.
+
+``signoff run signoff/segfind_final.toml -D variant=final_eco2 --only
+lock,parasitics,slack,clocks,electrical,frozen,antenna`` passed every check. Its only failure was
+the pending hold row, which had nothing left under it and was removed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r13fe
+     - r13fe2 (``--only`` run)
+   * - setup, slow corner
+     - +0.302 ns
+     - +0.294 ns
+   * - hold, fast corner
+     - -0.054 ns
+     - +0.024 ns
+   * - hold, typical corner
+     - -0.012 ns
+     - +0.064 ns
+   * - clock slew, port skew
+     - 92.7 ps, 0.187 ns
+     - 92.7 ps, 0.188 ns
+
+A whole sign-off run of r13fe2 (``-D variant=final_eco2``, pending rows of ``ca66c31``) then ended
+``SIGNOFF OPEN segfind-final (not signed off): 30 passed; open: goals``, with the record check 17 of
+17 (runs/r13fe2_signoff.txt). Own checks were not run on r13fe2. The hand-off views and the
+release run were written from r13fe, not r13fe2.

@@ -250,6 +250,17 @@ its parasitics.
      - router clean; drc passes
      - 3,865.92 x 967.68
      - 1.2492e6 (sign-off); 124 dense bins
+   * - r13fe2 second ECO round of the final revision
+     - ``99e60d8``
+     - ECO with named hold delays, ``--only`` sign-off run (timing, clocks, electrical, frozen,
+       antenna)
+     - +0.294 (sign-off)
+     - 0 (sign-off)
+     - +0.024 (sign-off)
+     - none
+     - router clean
+     - 3,865.92 x 967.68
+     - 5 cells added
    * - r14 sustained-rate trials (RTL copies, bench only)
      - ``6f511aa``
      - Verilator bench runs of eight RTL variants; no layout

@@ -13,8 +13,9 @@ configuration, the gain tables and the counters. The block is flat, about 50,000
 
 The design is **not signed off**, and release 1.0 is not made. Both revisions were built from a
 clean checkout (run r13, runs/r13_clean_checkout.rst). The run did not go through as one `make
-signoff`: the final revision's global placement did not end at the base's settings and was
-stopped, and the steps after it ran one by one from later commits with the same flow inputs.
+signoff`. The final revision's global placement did not end at the base's settings and was stopped,
+so the final's placement density was raised. The steps after that ran one by one from later commits,
+in which the base's flow inputs did not change.
 
 The base revision (run r13e: flow at `700bdcd`, ECO and sign-off at `2168547`) ended
 `SIGNOFF OPEN segfind (not signed off): 30 passed; open: goals`. Setup (+0.334 ns at the slow
@@ -30,13 +31,15 @@ The final revision (run r13fe: flow at `6f511aa`, ECO and sign-off at `2168547`,
 with eco/final_rtl.patch) lies in the base's outline with the base's pins: the frozen check against
 r13e passes (ports, pins, outline). It ended `SIGNOFF FAIL segfind-final (not signed off): 28
 passed; failed: slack; open: goals`. Setup passes (+0.302 ns at the slow corner), and so do clocks,
-DRC, LVS, antennas, IR drop, bench, coverage and mutants. Hold misses by 0.054 ns at the fast corner
-on two endpoints, the worst a scan hop from the register block into the ranking. The ECO's hold
-repair read that hop as met and left it, and a second round, stopped before routing, read it the
-same way. It is listed in `signoff/pending`. Its sustained rate equals the base's (12,337, and
-12,182 with a table written), which meets the revision's own goal but not the locked 12,000. Own
-checks pass except utilization, with 124 dense bins: its placement density had to be raised to 0.84
-for global placement to end (run r12), which packs the cells tighter. Its `--release` run is in
+DRC, LVS, antennas, IR drop, bench, coverage and mutants. Hold missed by 0.054 ns at the fast corner
+on two scan hops into SCD pins, which the ECO's hold repair read as met and left. A second ECO round
+(r13fe2, `make final-eco2`) put a delay cell in front of each, and a sign-off run of the timing,
+clock, electrical, frozen and antenna checks on it passes all of them (hold +0.024 ns fast, setup
++0.294 ns). Its whole sign-off run ended `SIGNOFF OPEN segfind-final (not signed off): 30 passed; open:
+goals` (runs/r13fe2_signoff.txt). Its sustained rate equals the base's (12,337, and 12,182 with a table
+written), which meets the revision's own goal but not the locked 12,000. Own checks pass on r13fe
+except utilization, with 124 dense bins: its placement density had to be raised to 0.84 for global
+placement to end (run r12), which packs the cells tighter. Both `--release` runs are in
 runs/r13_clean_checkout.rst.
 
 `make handoff` and `make final-handoff` wrote the views of both revisions from r13e and r13fe (not
@@ -61,7 +64,7 @@ ECO and sign-off at `2168547`).
 | Target | Required | Base revision | Final revision |
 |---|---|---|---|
 | Core clock | 120 MHz (8.333 ns) at 1.08 V, 125 C, 5% OCV, 250 ps setup uncertainty | met: setup +0.334 ns at the slow corner (worst the bridge's read data into the AHB slave), TNS 0 | met: setup +0.302 ns, TNS 0 |
-| Hold | met at every corner | met (worst +0.0085 ns, fast corner) | **missed**: -0.054 ns (fast) and -0.012 ns (typical) on 2 endpoints, listed |
+| Hold | met at every corner | met (worst +0.0085 ns, fast corner) | r13fe **missed**: -0.054 ns (fast), -0.012 ns (typical) on 2 endpoints; met in r13fe2 (+0.024 ns fast) |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | met | met |
 | Clock tree | taps within 100 ps, port registers within 300 ps of the mean; sign-off's clocks check | taps within 91 ps (slow) and 53 ps (fast); 428 port registers within 300 ps (own check); port skew 0.152 ns against 0.5, clock slew 116.8 ps against 150 | taps within 54 ps (slow) and 36 ps (fast); 428 port registers within 300 ps; port skew 0.187 ns, clock slew 92.7 ps |
 | SRAM clock lead | about 1.0 ns | 0.760 to 0.943 ns (slow), 0.331 to 0.446 ns (fast), own check | 0.710 to 1.014 ns (slow), 0.292 to 0.455 ns (fast) |
@@ -79,7 +82,7 @@ ECO and sign-off at `2168547`).
 | Testbench, coverage | every run; 90% of lines and branches | 16 of 16; 99.3% of lines, 99.2% of branches | 16 of 16; 99.3%, 99.2% |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20; the second draw (`--seed 2`, at `da36ef4`) 28 of 30 and 18 of 20, its 4 survivors not observable by the specification | 30 of 30 and 20 of 20 |
 | Own checks | scan shift, four-state reset, TopMetal2, clock skew, utilization | all pass but utilization | all pass but utilization |
-| Sign-off verdict | SIGNOFF PASS | OPEN, 30 passed; open: goals | FAIL, 28 passed; failed: slack; open: goals |
+| Sign-off verdict | SIGNOFF PASS | OPEN, 30 passed; open: goals | r13fe FAIL, 28 passed; failed: slack; open: goals. r13fe2 OPEN, 30 passed; open: goals |
 
 ## Closed and open
 
@@ -101,8 +104,8 @@ Open, each with its figure in `signoff/pending`:
 - Dense bins: 46 in the base and 124 in the final revision after the ECO. Global placement never
   reaches its overflow goal on this floorplan and ends only through the placer's divergence check
   (runs/r12_global_placement.rst); the cause was not found, and the final's denser target adds bins.
-- The final revision's hold at the fast and typical corners on two endpoints (0.054 ns), which the
-  ECO's repair reads as met.
+- The final revision's hold missed in r13fe and is met in r13fe2, whose whole run leaves only the
+  goal open. The hand-off views and the release run are still r13fe's.
 - The cell count is 60% over the estimate (runs/r01_synthesis.rst).
 - The rebuilt clock subtrees arrive up to 0.5 ns later than the builder's at the placement
   estimate. The sign-off passes with them, but the skew they add inside the ranking was not
