@@ -55,7 +55,8 @@ redo-%:
 
 # FINAL REVISION
 # The final revision's sources (make final-src) go through the base's flow scripts as flow variant
-# final, so outline, macros, pins and grid are the base's. Its ECO is variant final_eco.
+# final, so outline, macros, pins and grid are the base's. Its ECO is variant final_eco, and a second
+# round (final_eco2) gives the final layout that the sign-off, own checks and hand-off read.
 FINAL_ORFS = $(ORFS) DESIGN_JSON=eco/design_final.json
 FINAL_SIGNOFF = signoff run signoff/segfind_final.toml -j $(NUM_CORES)
 
@@ -80,7 +81,7 @@ final-eco: final-parasitics
 # r13fe's two missing scan hops as met and left them, so a delay cell goes in front of each pin of
 # flow/final_hold_pins.txt.
 .PHONY: final-parasitics-eco final-eco2
-final-parasitics-eco:
+final-parasitics-eco: final-eco
 	$(FINAL_SIGNOFF) -D variant=final_eco --only parasitics --out build/parasitics-final-eco
 
 final-eco2: final-parasitics-eco
@@ -89,7 +90,7 @@ final-eco2: final-parasitics-eco
 	$(FINAL_ORFS) FLOW_VARIANT=final_eco2 do-6_report do-gds
 	cp $(WORK_HOME)/results/ihp-sg13g2/segfind/final_eco2/6_1_fill.sdc $(WORK_HOME)/results/ihp-sg13g2/segfind/final_eco2/6_final.sdc
 
-final-signoff: final-finish final-eco
+final-signoff: final-finish final-eco2
 	$(FINAL_SIGNOFF)
 
 # HAND-OFF VIEWS
@@ -116,10 +117,10 @@ handoff:
 	ls -l $(HANDOFF)
 
 # FINAL REVISION HAND-OFF
-# The same views as 'make handoff', from the final revision's ECO layout (variant final_eco).
+# The same views as 'make handoff', from the final revision's layout (variant final_eco2).
 FINAL_HANDOFF = build/handoff-final
-FINAL_ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/segfind/final_eco
-FINAL_HANDOFF_RUN = $(FINAL_ORFS) FLOW_VARIANT=final_eco run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl HANDOFF_DIR=$(CURDIR)/$(FINAL_HANDOFF)
+FINAL_ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/segfind/final_eco2
+FINAL_HANDOFF_RUN = $(FINAL_ORFS) FLOW_VARIANT=final_eco2 run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl HANDOFF_DIR=$(CURDIR)/$(FINAL_HANDOFF)
 
 .PHONY: final-handoff
 final-handoff:
@@ -159,7 +160,7 @@ check-floorplan:
 
 # OWN CHECKS ON THE FINAL LAYOUT
 # The final layout (6_*) is the eco variant's, earlier stages the base run's. For the final revision:
-# make final-checks (the same checks on the final_eco variant, each writing to a folder of its own).
+# make final-checks (the same checks on the final_eco2 variant, each writing to a folder of its own).
 CHECK_RESULTS ?= $(ECO_RESULTS)
 CHECK_TAG ?=
 STAGE_RESULTS ?= $(if $(filter 6_%,$(STAGE)),$(CHECK_RESULTS),$(RESULTS))
@@ -210,7 +211,7 @@ signoff-base: final eco
 	$(SIGNOFF) && echo pass > $(STATUS)/base || echo FAIL > $(STATUS)/base
 	$(MAKE) checks && echo pass > $(STATUS)/base-checks || echo FAIL > $(STATUS)/base-checks
 
-signoff-final: final-finish final-eco eco
+signoff-final: final-finish final-eco2 eco
 	mkdir -p $(STATUS)
 	$(FINAL_SIGNOFF) && echo pass > $(STATUS)/final || echo FAIL > $(STATUS)/final
 	$(MAKE) final-checks && echo pass > $(STATUS)/final-checks || echo FAIL > $(STATUS)/final-checks
