@@ -151,7 +151,7 @@ module) and the IHP SG13G2 kit (in `$PDK_ROOT`). Only SIGNOFF PASS from `signoff
 | `make pin-tables` | writes the pin tables of doc/integration.rst from the final layout, and fails on an unplaced, off-edge or overlapping pin |
 | `make final-src` | the final revision's sources in `build/final/src`: rtl/, model/ and tb/ with `eco/final_*.patch` applied |
 | `make final-place`, `final-cts`, `final-route`, `final-finish` | the final revision through the same flow scripts (flow variant `final`, `DESIGN_JSON=eco/design_final.json`) |
-| `make final-eco`, `make final-signoff` | the final revision's ECO (variant `final_eco`) and its whole sign-off run (`signoff/segfind_final.toml`) |
+| `make final-eco`, `make final-eco2`, `make final-signoff` | the final revision's ECO (variant `final_eco`), its second round with a delay cell in front of each pin of flow/final_hold_pins.txt (variant `final_eco2`, the final revision's layout), and its whole sign-off run (`signoff/segfind_final.toml`) |
 | `make final-handoff` | the final revision's hand-off views in `build/handoff-final` |
 | `make image STAGE=6_final PNG=...` | a layout picture |
 | `bash .ci/run` | what CI runs |
