@@ -84,3 +84,23 @@ base keeps its target, since its layout was signed off through it and repeats ex
 
 The denser target puts more bins over 90% at placement. Most of them are at y = 311 um, between
 lane 0's box and gain table 1, and at x = 2,560 um near the top edge.
+
+Later reading: the lower bound (run r13's base log)
+----------------------------------------------------
+
+The base's global placement log of run r13 (``3_3_place_gp.log``, 8 threads, target 0.728) was read
+again, and the lane regions of its ``3_3_place_gp.odb`` were measured with a one-off OpenROAD query
+(one thread). The lower bound of 0.53 from which the flow derives the target is the placer's uniform
+density of the top-level region alone: 840,626 um2 of movable cells over the core less the fixed
+instances (3,740,973 - 2,151,760 um2). That free area still holds both lane boxes (2 x 244,536 um2),
+while the 327,678 um2 of lane cells are counted only in their own regions (67.3% and 67.8% by the
+placer, 61.4% and 62.1% of the box by the query, before the pin allowance).
+
+Counted together, the movable cells take 1,109,676 um2, or 1,168,304 um2 with the placer's pin
+allowance (the region figures above include it), on 1,589,213 um2 of free core: a uniform density
+of 0.698, and 0.735 with the allowance, which lies above the target of 0.728. The top level on its own holds 0.764 outside the lane boxes, with the allowance. The overflow goal of 0.1 can
+therefore not be met at the base's target, which fits the runs above ending near 0.19 by the
+divergence check. It does not explain why run r15 (0.84, routability phase off) also stalled once
+the lane regions had closed, so it is a cause, not the whole one. Not tried: a target derived from
+the uniform density of all regions together, and lane boxes sized to their cells at the same
+density as the top level. Both change the layouts of both revisions.
