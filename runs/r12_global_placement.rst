@@ -98,9 +98,15 @@ placer, 61.4% and 62.1% of the box by the query, before the pin allowance).
 
 Counted together, the movable cells take 1,109,676 um2, or 1,168,304 um2 with the placer's pin
 allowance (the region figures above include it), on 1,589,213 um2 of free core: a uniform density
-of 0.698, and 0.735 with the allowance, which lies above the target of 0.728. The top level on its own holds 0.764 outside the lane boxes, with the allowance. The overflow goal of 0.1 can
-therefore not be met at the base's target, which fits the runs above ending near 0.19 by the
-divergence check. It does not explain why run r15 (0.84, routability phase off) also stalled once
-the lane regions had closed, so it is a cause, not the whole one. Not tried: a target derived from
-the uniform density of all regions together, and lane boxes sized to their cells at the same
-density as the top level. Both change the layouts of both revisions.
+of 0.698, and 0.735 with the allowance, above the target of 0.728. The top level on its own holds
+0.764 outside the lane boxes, with the allowance.
+
+That alone leaves an overflow of a few per cent. The routability phase then inflates the cells (by
+15.7% in r09f, 32.1% at the target of 0.84). Assuming that the overflow counts the inflated areas,
+which this reading did not check in the placer's source, the top level needs about 0.764 x 1.157 =
+0.88 against 0.728, an overflow floor of about (0.88 - 0.728) / 0.88 = 0.17, and at 0.84 about
+1.01 against 0.84, again 0.17. Both lie near the 0.19 at which every run stalls. This is an
+estimate. It does not explain why run r15 (0.84, routability phase off) also stalled once the lane
+regions had closed, so it is a cause, not the whole one. Not tried: a target derived from the
+uniform density of all regions together, and lane boxes sized to their cells at the same density
+as the top level. Both change the layouts of both revisions.
