@@ -281,3 +281,33 @@ its parasitics.
      - not run
      - 3,865.92 x 967.68
      - not recorded
+   * - r16/r16e base from a clean checkout in one command, ECO (release 1.0)
+     - ``4fd57a7``
+     - synthesis to GDS, ECO, whole sign-off run, own checks, release run, hand-off
+     - +0.235 (sign-off)
+     - 0 (sign-off)
+     - +0.011 (sign-off)
+     - none
+     - router clean; drc passes
+     - 3,865.92 x 967.68
+     - 1.2406e6 (sign-off); 48 dense bins
+   * - r16f/r16fe2 final revision in the same command, two ECO rounds (release 1.0)
+     - ``4fd57a7``
+     - placement to GDS, two ECO rounds, whole sign-off run, own checks, release run, hand-off
+     - +0.315 (sign-off)
+     - 0 (sign-off)
+     - +0.002 (sign-off)
+     - none
+     - router clean; drc passes
+     - 3,865.92 x 967.68
+     - 1.2495e6 (sign-off); 124 dense bins
+   * - r16 repeatability trial of the clock tree step
+     - ``4fd57a7`` and the order fix
+     - ``do-4_1_cts`` four times at 4 threads from r16's base ``3_place.odb``
+     -
+     -
+     -
+     -
+     -
+     -
+     - two different databases without the fix, the same database twice with it

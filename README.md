@@ -9,41 +9,35 @@ crossing to the link block. An AHB-Lite slave on the 40 MHz slow-control clock h
 configuration, the gain tables and the counters. The block is flat, about 50,000 logic cells and
 12 SRAM macros in a 4:1 strip.
 
-![Routed layout of the base revision after the ECO, run r13e: SRAMs, cell density, pins, the core_clk trunk and taps (magenta) and fabric_clk (orange)](runs/r13e_route.png)
+![Routed layout of the base revision after the ECO, run r16e: SRAMs, cell density, pins, the core_clk trunk and taps (magenta) and fabric_clk (orange)](runs/r16e_route.png)
 
-The design is **not signed off**, and release 1.0 is not made. Both revisions were built from a
-clean checkout (run r13, runs/r13_clean_checkout.rst). The run did not go through as one `make
-signoff`. The final revision's global placement did not end at the base's settings and was stopped,
-so the final's placement density was raised. The steps after that ran one by one from later commits,
-in which the base's flow inputs did not change.
+**Release 1.0** is this commit. Its design, bench, constraints, flow and sign-off configurations are
+those of `4fd57a7`, from which run r16 built both revisions in one `make -j2 signoff` from a clean
+checkout (runs/r16_release.rst), from 06:31 to 12:23 on 2026-12-26 at 8 threads a revision; the
+commits since changed only documents, records and the wording of pending reasons. Its status lines:
+both sign-off runs pass as SIGNOFF OPEN, both own-check steps fail on utilization, and both release
+runs fail on the throughput goal. The release is **not signed off**: both revisions end SIGNOFF OPEN with the
+throughput goal open, and their `--release` runs fail on it, since nothing may be open at a release.
+Our own utilization check fails on both. What is open is listed below and in `signoff/pending`.
 
-The base revision (run r13e: flow at `700bdcd`, ECO and sign-off at `2168547`) ended
-`SIGNOFF OPEN segfind (not signed off): 30 passed; open: goals`. Setup (+0.334 ns at the slow
-corner), hold (+0.0085 ns at the fast corner), clocks, electrical, DRC, LVS, antennas, IR drop and
-the record check against r09e pass. The throughput goal stays open at 12,337 against 12,000 cycles
-per 1,000 seeds after three attempts (runs/r14_rate_trials.rst). Our own checks pass except
-utilization, with 46 dense bins. Its `--release` run ended `SIGNOFF FAIL ... failed: goals`, since
-nothing may be open at a release. The excerpt is in runs/r13e_signoff.txt.
+The base revision (run r16e) ended `SIGNOFF OPEN segfind (not signed off): 30 passed; open: goals`
+(runs/r16e_signoff.txt). Setup (+0.235 ns at the slow corner), hold (+0.011 ns at the fast corner),
+clocks, electrical, DRC, LVS, antennas, IR drop and the record check against r09e pass. The
+throughput goal stays open at 12,337 against 12,000 cycles per 1,000 seeds after three attempts
+(runs/r14_rate_trials.rst). Our own checks pass except utilization, with 48 dense bins.
 
-![Routed layout of the final revision after the ECO, run r13fe](runs/r13fe_route.png)
+![Routed layout of the final revision after its second ECO round, run r16fe2](runs/r16fe2_route.png)
 
-The final revision (run r13fe: flow at `6f511aa`, ECO and sign-off at `2168547`, RTL of the base
-with eco/final_rtl.patch) lies in the base's outline with the base's pins: the frozen check against
-r13e passes (ports, pins, outline). It ended `SIGNOFF FAIL segfind-final (not signed off): 28
-passed; failed: slack; open: goals`. Setup passes (+0.302 ns at the slow corner), and so do clocks,
-DRC, LVS, antennas, IR drop, bench, coverage and mutants. Hold missed by 0.054 ns at the fast corner
-on two scan hops into SCD pins, which the ECO's hold repair read as met and left. A second ECO round
-(r13fe2, `make final-eco2`) put a delay cell in front of each, and a sign-off run of the timing,
-clock, electrical, frozen and antenna checks on it passes all of them (hold +0.024 ns fast, setup
-+0.294 ns). Its whole sign-off run ended `SIGNOFF OPEN segfind-final (not signed off): 30 passed; open:
-goals` (runs/r13fe2_signoff.txt). Its sustained rate equals the base's (12,337, and 12,182 with a table
-written), which meets the revision's own goal but not the locked 12,000. Own checks pass on r13fe
-except utilization, with 124 dense bins: its placement density had to be raised to 0.84 for global
-placement to end (run r12), which packs the cells tighter. Both `--release` runs are in
-runs/r13_clean_checkout.rst.
+The final revision (run r16fe2: the base's RTL with eco/final_rtl.patch, two ECO rounds) lies in the
+base's outline with the base's pins: the frozen check against r16e passes (ports, pin shapes,
+outline), and the pin tables written from both layouts are identical. It ended `SIGNOFF OPEN
+segfind-final (not signed off): 30 passed; open: goals` (runs/r16fe2_signoff.txt): setup +0.315 ns,
+hold +0.002 ns at the fast corner, clocks, DRC, LVS, antennas, IR drop, bench, coverage and mutants
+pass. Its sustained rate equals the base's (12,337, and 12,182 with a table written), which meets the
+revision's own goal but not the locked 12,000. Own checks: scan shift, four-state reset, TopMetal2 and clock skew pass; utilization fails with 124 dense bins (its placement density is 0.84, which packs the cells tighter).
 
-`make handoff` and `make final-handoff` wrote the views of both revisions from r13e and r13fe (not
-committed). The pin tables written from both final layouts are identical (doc/integration.rst).
+`make handoff` and `make final-handoff` wrote the views of both revisions from r16e and r16fe2 in the
+same clone (not committed; section Hand-off of the run record).
 
 ## Outline and freeze
 
@@ -57,42 +51,44 @@ doc/design_review.rst, Third review).
 
 ## Targets and results
 
-Figures from the sign-off unless marked, from the clean-checkout run r13: the base revision's r13e
-(flow at `700bdcd`, ECO and sign-off at `2168547`) and the final revision's r13fe (flow at `6f511aa`,
-ECO and sign-off at `2168547`).
+Figures from the sign-off unless marked, from the clean-checkout run r16 at `4fd57a7`: the base
+revision's r16e and the final revision's r16fe2.
 
-| Target | Required | Base revision | Final revision |
+| Target | Required | Base revision (r16e) | Final revision (r16fe2) |
 |---|---|---|---|
-| Core clock | 120 MHz (8.333 ns) at 1.08 V, 125 C, 5% OCV, 250 ps setup uncertainty | met: setup +0.334 ns at the slow corner (worst the bridge's read data into the AHB slave), TNS 0 | met: setup +0.302 ns, TNS 0 |
-| Hold | met at every corner | met (worst +0.0085 ns, fast corner) | r13fe **missed**: -0.054 ns (fast), -0.012 ns (typical) on 2 endpoints; met in r13fe2 (+0.024 ns fast) |
+| Core clock | 120 MHz (8.333 ns) at 1.08 V, 125 C, 5% OCV, 250 ps setup uncertainty | met: setup +0.235 ns at the slow corner (worst a configuration register into the seed finder), TNS 0 | met: setup +0.315 ns (lane 1's state into its request register), TNS 0 |
+| Hold | met at every corner | met (worst +0.011 ns, fast corner) | met (worst +0.002 ns, fast corner, a scan hop) |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | met | met |
-| Clock tree | taps within 100 ps, port registers within 300 ps of the mean; sign-off's clocks check | taps within 91 ps (slow) and 53 ps (fast); 428 port registers within 300 ps (own check); port skew 0.152 ns against 0.5, clock slew 116.8 ps against 150 | taps within 54 ps (slow) and 36 ps (fast); 428 port registers within 300 ps; port skew 0.187 ns, clock slew 92.7 ps |
-| SRAM clock lead | about 1.0 ns | 0.760 to 0.943 ns (slow), 0.331 to 0.446 ns (fast), own check | 0.710 to 1.014 ns (slow), 0.292 to 0.455 ns (fast) |
+| Clock tree | taps within 100 ps, port registers within 300 ps of the mean; sign-off's clocks check | taps within 92 ps (slow) and 53 ps (fast); 428 port registers within 300 ps (own check); port skew 0.160 ns against 0.5, clock slew 116.2 ps against 150 | taps within 63 ps (slow) and 45 ps (fast); 428 port registers within 300 ps; port skew 0.190 ns, clock slew 91.6 ps |
+| SRAM clock lead | about 1.0 ns | 0.767 to 0.948 ns (slow), 0.334 to 0.448 ns (fast), own check | 0.714 to 1.021 ns (slow), 0.296 to 0.463 ns (fast) |
 | Port budgets, constraints | locked limits | sdc, constrained, exceptions pass | pass |
-| Global route | no overflow | none, setup +0.111 ns by the flow | none, setup +0.163 ns by the flow |
+| Global route | no overflow | none, setup +0.12 ns by the flow | none, setup +0.11 ns by the flow |
 | Routing, antennas, DRC, LVS | clean | pass (the kit's main rules; extra rules and density not run, as the configuration sets for over 10,000 cells; SRAMs as black boxes) | pass |
 | Static IR drop | 3% per rail | 0.15%, fed at 868 points standing for the chip's grid | 0.18% |
-| Netlist against RTL | equal | rtl and equiv pass (6 of 34,914 compare points rest on 20,000 random cycles) | pass |
-| Frozen items | ECO: logic, ports, pins, outline; final: the base's ports, pins and outline | frozen passes | frozen passes against r13e |
+| Netlist against RTL | equal | rtl and equiv pass | pass |
+| Frozen items | ECO: logic, ports, pins, outline; final: the base's ports, pins and outline | frozen passes | frozen passes against r16e |
 | Gate-level simulation | every run | 24 of 24 | 24 of 24 |
 | Lanes | 2 to 4, nearest 31,000 cells | LANES = 2 (50,280 logic cells) | 51,065 logic cells (+1.6%) |
 | Sustained rate | 12,000 cycles per 1,000 seeds (two lanes) | **missed**: 12,337 (12,319 to 12,362 over bench seeds 1 to 5), listed | **missed**: 12,337 with the table zero, 12,182 with a table written; equal to the base as the revision's own goal asks |
-| Utilization | 50% at the floorplan (cells over core less macros) | 49.9% at the floorplan (r06); 55.2% and 73.1% after the ECO; **46 bins** of 50 um above 90% (own check fails) | 55.6% and 73.4%; **124 bins** above 90% |
+| Utilization | 50% at the floorplan (cells over core less macros) | 49.9% at the floorplan (r06); 55.2% and 73.1% with macros after the ECO (own check); **48 bins** of 50 um above 90% (own check fails) | 55.6% and 73.4% with macros; **124 bins** above 90% (own check fails) |
 | Outline | 4:1 strip | core 3,865.92 x 967.68 um, die 3,886 x 990 um | the same |
+| Power | not a target | 63.0 mW (sign-off's workload) | 63.4 mW |
 | Testbench, coverage | every run; 90% of lines and branches | 16 of 16; 99.3% of lines, 99.2% of branches | 16 of 16; 99.3%, 99.2% |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20; the second draw (`--seed 2`, at `da36ef4`) 28 of 30 and 18 of 20, its 4 survivors not observable by the specification | 30 of 30 and 20 of 20 |
 | Own checks | scan shift, four-state reset, TopMetal2, clock skew, utilization | all pass but utilization | all pass but utilization |
-| Sign-off verdict | SIGNOFF PASS | OPEN, 30 passed; open: goals | r13fe FAIL, 28 passed; failed: slack; open: goals. r13fe2 OPEN, 30 passed; open: goals |
+| Sign-off verdict | SIGNOFF PASS | OPEN, 30 passed; open: goals | OPEN, 30 passed; open: goals |
+| Release bars | SIGNOFF PASS with `--release` | FAIL, 30 passed; failed: goals | FAIL, 30 passed; failed: goals (mutants 28 of 30 and 16 of 20 by the main bench alone) |
 
 ## Closed and open
 
 Closed: specification and plan with their derivations, reference model, full RTL, self-checking
 testbench, per-mode constraints, the flow from synthesis to GDS with our own floorplan, macro, pin,
-grid, scan, clock tree and tie placement scripts, the ECO on the routed database, the hand-off
-views of both revisions (r13e, r13fe), the outline, coverage and mutants in CI, and our own checks
-(scan shift, four-state reset, utilization and density, clock skew, TopMetal2), each shown failing
-on a bad input. For the base revision, everything the sign-off judges passes but the throughput
-goal, and it repeats from a clean checkout (r13e against r09e: record check 16 of 16).
+grid, scan, clock tree and tie placement scripts, the ECO on the routed database, the final revision
+in the base's outline and pins, the hand-off views of both revisions (r16e, r16fe2), the outline,
+coverage and mutants in CI, and our own checks (scan shift, four-state reset, utilization and
+density, clock skew, TopMetal2), each shown failing on a bad input. For both revisions, everything
+the sign-off judges passes but the throughput goal, and `make -j2 signoff` built and judged both from
+a clean checkout in one command (r16).
 
 Open, each with its figure in `signoff/pending`:
 
@@ -101,17 +97,32 @@ Open, each with its figure in `signoff/pending`:
   runs/r14_rate_trials.rst). Reading the other time bin through the bank's write port reaches
   11,480 to 11,690 in simulation but needs a specification change, bench changes, a review and
   both layouts again.
-- Dense bins: 46 in the base and 124 in the final revision after the ECO. Global placement never
-  reaches its overflow goal on this floorplan and ends only through the placer's divergence check
-  (runs/r12_global_placement.rst); the cause was not found, and the final's denser target adds bins.
-- The final revision's hold missed in r13fe and is met in r13fe2, whose whole run leaves only the
-  goal open. The hand-off views and the release run are still r13fe's.
+- Dense bins: 48 in the base and 124 in the final revision after the ECO. Global placement
+  never reaches its overflow goal on this floorplan and ends only through the placer's divergence
+  check (runs/r12_global_placement.rst). Part of the cause, by an estimate: the flow's density target (0.728) comes
+  from the top-level region's lower bound, which counts the lane boxes as free but not the lane
+  cells, while all regions together need 0.735 with the placer's pin allowance. Not tried yet: a
+  target from all regions together and lane boxes sized to their cells.
+
+Weaknesses found and not removed:
+
+- Runs do not repeat exactly. The post-clock-tree script took port registers in an order that
+  changes from run to run, so r16 differs from r13 from the clock tree on (base setup +0.235 ns
+  against r13e's +0.334 ns). The cause was found and a fix shown at the clock tree step
+  (runs/r16_release.rst, section Repeatability); the fix is not part of release 1.0.
+- The ECO's own view of hold after rerouting is more optimistic than the sign-off's extraction of
+  the same layout: the final's first round ended at +0.030 ns by its reckoning and the extraction
+  read -0.061 ns (r16fe), as in r13fe. The second round closes it, and the final's fast-corner hold
+  margin is only +0.002 ns. The cause was not found.
+- A release counts only the design's own bench, and the final revision's main bench leaves six of
+  the default draw's mutants alive there (28 of 30 and 16 of 20, above the bars). The whole run
+  catches all of them with its extra bench runs counted. They have no test in the main bench yet;
+  they are listed in runs/r16_release.rst (section Release runs). r13's release run of the final
+  had the same six, unlisted.
 - The cell count is 60% over the estimate (runs/r01_synthesis.rst).
 - The rebuilt clock subtrees arrive up to 0.5 ns later than the builder's at the placement
   estimate. The sign-off passes with them, but the skew they add inside the ranking was not
   studied further.
-
-Release 1.0 is not made: both `--release` runs fail on the open items.
 
 ## Mutant survivors
 
