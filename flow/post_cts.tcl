@@ -445,7 +445,15 @@ foreach pin [concat \
 }
 set skew_master [$db findMaster sg13g2_buf_2]
 set moved 0
-foreach cell [lsort -unique $port_registers] {
+# In the order of the registers' names: each buffer changes the arrivals of the registers after it,
+# and the handles that STA returns sort by their memory address, which changes from run to run
+# (runs r13 and r16 of the same sources differed from here on; run r16, section Repeatability).
+set port_register_by_name [dict create]
+foreach cell $port_registers {
+  dict set port_register_by_name [get_full_name $cell] $cell
+}
+foreach name [lsort [dict keys $port_register_by_name]] {
+  set cell [dict get $port_register_by_name $name]
   set inst [sta::sta_to_db_inst $cell]
   set clock_iterm [$inst findITerm CLK]
   if { $clock_iterm eq "NULL" } {

@@ -11,10 +11,10 @@ configuration, the gain tables and the counters. The block is flat, about 50,000
 
 ![Routed layout of the base revision after the ECO, run r16e: SRAMs, cell density, pins, the core_clk trunk and taps (magenta) and fabric_clk (orange)](runs/r16e_route.png)
 
-**Release 1.0** is this commit. Its design, bench, constraints, flow and sign-off configurations are
+**Release 1.0** is commit `48b38c1` (tag `v1.0`). Its design, bench, constraints, flow and sign-off configurations are
 those of `4fd57a7`, from which run r16 built both revisions in one `make -j2 signoff` from a clean
 checkout (runs/r16_release.rst), from 06:31 to 12:23 on 2026-12-26 at 8 threads a revision; the
-commits since changed only documents, records and the wording of pending reasons. Its status lines:
+commits between the two changed only documents, records and the wording of pending reasons. Its status lines:
 both sign-off runs pass as SIGNOFF OPEN, both own-check steps fail on utilization, and both release
 runs fail on the throughput goal. The release is **not signed off**: both revisions end SIGNOFF OPEN with the
 throughput goal open, and their `--release` runs fail on it, since nothing may be open at a release.
@@ -38,6 +38,16 @@ revision's own goal but not the locked 12,000. Own checks: scan shift, four-stat
 
 `make handoff` and `make final-handoff` wrote the views of both revisions from r16e and r16fe2 in the
 same clone (not committed; section Hand-off of the run record).
+
+## Since the release
+
+- `flow/post_cts.tcl` takes the early port registers in the order of their names instead of the
+  order of the timing engine's handles, which sort by memory address and change from run to run
+  (runs/r16_release.rst, section Repeatability). With it, two clock tree runs from the same placed
+  database wrote the same database; without it, two runs wrote different ones. No layout has been
+  built through the flow with it yet, so the figures above are still release 1.0's, and the next
+  layouts of both revisions are expected to differ from r16's from the clock tree on. The trial ran
+  the clock tree step at 4 threads; the flow runs at 8.
 
 ## Outline and freeze
 
@@ -109,7 +119,8 @@ Weaknesses found and not removed:
 - Runs do not repeat exactly. The post-clock-tree script took port registers in an order that
   changes from run to run, so r16 differs from r13 from the clock tree on (base setup +0.235 ns
   against r13e's +0.334 ns). The cause was found and a fix shown at the clock tree step
-  (runs/r16_release.rst, section Repeatability); the fix is not part of release 1.0.
+  (runs/r16_release.rst, section Repeatability); the fix is not part of release 1.0 (section Since
+  the release).
 - The ECO's own view of hold after rerouting is more optimistic than the sign-off's extraction of
   the same layout: the final's first round ended at +0.030 ns by its reckoning and the extraction
   read -0.061 ns (r16fe), as in r13fe. The second round closes it, and the final's fast-corner hold
