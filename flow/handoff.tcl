@@ -15,7 +15,29 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 # The views follow the functional mode of the specification, as the sign-off times it.
 set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_SDC)
+# The mode's driving cell on the clock ports would count into every arc of the timing view (run r20,
+# release 1.0's layout: the slow view's arcs moved by up to 60 ps with it). The integrator's tree
+# drives those ports, so a timing view is written with the driving cell on the other inputs only.
+# The mode SDC is written from the constraints as they stand.
+if { [env_var_exists_and_non_empty HANDOFF_MODE] } {
+  read_sdc $::env(HANDOFF_SDC)
+} else {
+  set sdc_in [open $::env(HANDOFF_SDC)]
+  set sdc_text [read $sdc_in]
+  close $sdc_in
+  set count [regsub -all -line {^(set_driving_cell .*)\[all_inputs\]\s*$} $sdc_text \
+    {\1[all_inputs -no_clocks]} rewritten]
+  if { $count != 1 } {
+    utl::error FLW 31 "Expected one set_driving_cell on all inputs in $::env(HANDOFF_SDC), found $count"
+  }
+  file mkdir $::env(HANDOFF_DIR)
+  set sdc_path [file join $::env(HANDOFF_DIR) view_constraints.tmp.sdc]
+  set sdc_out [open $sdc_path w]
+  puts -nonewline $sdc_out $rewritten
+  close $sdc_out
+  read_sdc $sdc_path
+  file delete $sdc_path
+}
 read_spef $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
 
