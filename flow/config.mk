@@ -54,11 +54,17 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 
 # PLACEMENT
 # One timing-driven repair, at an overflow of 0.64. In run r16 the second one, at 0.2, replaced about
-# 6,900 buffers at once and raised the top level's target from 0.763 to 0.808. Two repairs have not
-# been tried with the step coefficient below (run r17).
+# 6,900 buffers at once and raised the top level's target from 0.763 to 0.808. A second one at 0.3
+# converged without routability mode and cut the total negative slack at placement from -3,088 to
+# -106 ns, but ended the clock tree's repair at -0.28 ns against -0.01 with one (run r20 p3, p1).
 export GPL_TIMING_DRIVEN = 1
 export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_reweight_overflow 64
-export GPL_ROUTABILITY_DRIVEN = 1
+# No routability mode. Its congestion estimate never reached its target in any trial (about a third
+# of the tiles overflowed whatever the inflation), so it reverted to its least congested snapshot,
+# and from there the top level diverged on the current netlist (runs r17 e2, e3, e5). Without it the
+# base and final netlists converged (run r20 p1 and p1f, overflow 0.0998 and 0.0995), and the base
+# ended the clock tree's repair at -0.01 ns. Global route judges congestion instead.
+export GPL_ROUTABILITY_DRIVEN = 0
 # The density penalty grows by up to this factor in each iteration. At the default of 1.05 the top
 # level's wire length broke away near an overflow of 0.2, once the penalty passed about 5e-8, with or
 # without lane regions and timing-driven repair (run r17).

@@ -555,7 +555,86 @@ utl::info FLW 55 "Clock slew: $upsized clock drivers made larger."
 detailed_placement
 
 # REPAIR
-repair_timing_helper
+# The setup repair strings rebuffer cells in series on single-load nets beside their load, and then
+# fails on that path: run g7 had 116 in ten chains, one of 40 sg13g2_buf_1 within 45 um in front of
+# one gate of the fanout unit. Its worst slack after the tree read -1.00 ns with them and -0.47 ns
+# once they were removed (run r20, probe on g7's clock-tree database). Chains of three or more such
+# cells are removed after each of two setup repairs, before the hold repair.
+# A chain is a series of rebuffer cells, each with one load and no port on its output, so that once
+# it is removed its driver drives the last cell's one load.
+proc rebuffer_chains { } {
+  set block [ord::get_db_block]
+  set load_of [dict create]
+  foreach inst [$block getInsts] {
+    if { ![string match *rebuffer* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if { $net eq "NULL" || [llength [$net getBTerms]] } {
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] { expr { [$iterm isOutputSignal] ? [continue] : [$iterm getInst] } }]
+    if { [llength $loads] == 1 } {
+      dict set load_of [$inst getName] [[lindex $loads 0] getName]
+    }
+  }
+  set next [dict create]
+  set previous [dict create]
+  dict for { name load } $load_of {
+    if { [dict exists $load_of $load] } {
+      dict set next $name $load
+      dict set previous $load $name
+    }
+  }
+  set chains {}
+  foreach head [lsort [dict keys $next]] {
+    if { [dict exists $previous $head] } {
+      continue
+    }
+    set chain [list $head]
+    while { [dict exists $next [lindex $chain end]] } {
+      lappend chain [dict get $next [lindex $chain end]]
+    }
+    if { [llength $chain] >= 3 } {
+      lappend chains $chain
+    }
+  }
+  return $chains
+}
+
+# Each chain comes out by odb: its last cell's load joins the first cell's input net. remove_buffers
+# is not used, since with an argument that it cannot match it removes every buffer, the clock tree's
+# too (run r20: -170 ns after a removal through it).
+proc remove_rebuffer_chains { } {
+  set block [ord::get_db_block]
+  set before [worst_slack -max]
+  set removed 0
+  foreach chain [rebuffer_chains] {
+    set first [$block findInst [lindex $chain 0]]
+    set last [$block findInst [lindex $chain end]]
+    set input_net [[$first findITerm A] getNet]
+    set load [lindex [lmap iterm [[[$last findITerm X] getNet] getITerms] \
+      { expr { [$iterm isOutputSignal] ? [continue] : $iterm } }] 0]
+    $load disconnect
+    foreach name $chain {
+      set inst [$block findInst $name]
+      set net [[$inst findITerm X] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+    $load connect $input_net
+  }
+  estimate_parasitics -placement
+  utl::info FLW 56 "Rebuffer chains: $removed cells removed, worst setup slack\
+    [format %.3f $before] ns before and [format %.3f [worst_slack -max]] ns after."
+}
+
+repair_timing_helper -setup
+remove_rebuffer_chains
+repair_timing_helper -setup
+remove_rebuffer_chains
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
