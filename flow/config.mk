@@ -73,6 +73,12 @@ export MAX_PLACE_STEP_COEF = 1.02
 # over 2 ns. Packing it as tightly as at the first outline (0.69) or a little more keeps them short.
 # flow/pre_global_place.tcl adds this to the uniform density of the whole core, lanes included.
 export PLACE_DENSITY_LB_ADDON = 0.40
+# Slew limit 60% under Liberty's 2.51 ns for the repairs after global placement and at global route.
+# At Liberty's limit, size-1 gates were left driving 0.12 to 0.26 pF at 1.6 to 2.5 ns of slew on the
+# fanout unit's and the fit lanes' worst paths, and no timing repair reached them: the base ended
+# global route's repair at -0.146 ns and the final revision at -1.428 ns; with this margin the base
+# ended it at +0.103 ns (run r20, p1 and p1s). The ECO sets its own margin.
+export SLEW_MARGIN = 60
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/detail_place.tcl
