@@ -371,3 +371,23 @@ its parasitics.
      -
      -
      - clock tree and ECO round byte for byte the same; global route not (444 bytes)
+   * - r20 p1, p3: placement without routability mode, carried through global route
+     - ``172baf3`` with settings on the command line
+     - global route (p1), clock tree (p3), 4 threads
+     - -0.47 (p1, flow at global route); -0.28 (p3 after the tree)
+     - -3.12 (p1)
+     - +0.03 (flow)
+     - p1: none after 11 extra iterations
+     -
+     - 3,865.92 x 967.68
+     - placement converged (0.0998, 0.0996)
+   * - r20 p1s: p1 with a slew margin of 60%
+     - ``172baf3`` with settings on the command line
+     - global route, 4 threads
+     - -0.06 (flow at global route)
+     - -0.10
+     - +0.03 (flow, after the tree)
+     - none after 11 extra iterations
+     -
+     - 3,865.92 x 967.68
+     - +0.103 ns at the end of global route's setup repair

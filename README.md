@@ -61,8 +61,9 @@ release 1.0 left open. It is not built yet. What has landed on main since `48b38
 - Repeatability: `make repeat STAGE=...` runs a flow stage twice from one database and fails unless
   both write the same database. NUM_CORES is fixed at 8 unless given on the command line. At 8
   threads the clock tree of the new netlist repeated byte for byte, and the global route did not:
-  its two databases differ in bytes that neither our dump nor the pin access points show, while the
-  logs are the same line for line (runs/r19_repeat.rst). This is open.
+  its two databases have the same DEF, guides and markers, and differ in the pin access data that
+  the router's threaded pin-access step writes and in a one-bit field of about 431 records (runs
+  r19 and r20). Whether detailed routing differs from them was not run. This is open.
 - `make signoff` builds each revision and goes on with the other when one fails, recording every step
   in `build/signoff-status`.
 - ECO: hold is repaired against extracted parasitics, and each round ends on its own extraction. On
@@ -70,16 +71,24 @@ release 1.0 left open. It is not built yet. What has landed on main since `48b38
   The list of hold pins is gone, and the final revision's layout is its single ECO round (`final_eco`).
 - Placement: with a gentler density step, a target from the whole core and lane boxes sized to
   their cells, global placement converged on the netlist before the port-A register was cut to 18
-  bits, with no 50 um bin above 90% at placement (runs/r17_placement.rst, t7). On the current netlist
-  the same settings diverge near the end (trial e5 and the CI script's placement, line for line the
-  same), so convergence is not robust and remains open. Carried through the clock tree and global route (g7), it has no routing overflow but setup of
-  -0.86 ns after the flow's repair (release 1.0: +0.12 ns), with the worst path through a chain of 40
-  size-1 buffers that the post-clock-tree repair built. Every trial that kept a late timing-driven
-  repair diverged. This is open, and no layout of the new design went past global route.
+  bits (runs/r17_placement.rst, t7), but diverged on the current one. The placer's routability mode
+  was the cause found: its congestion estimate never reached its target in any trial, so it fell
+  back to its least congested snapshot, from which the top level diverged. Without it both
+  revisions' netlists converge (runs/r20_placement_and_repair.rst, p1 and p1f; the flow's builds
+  repeat those trials' placement line for line at 8 threads).
+- Repair: the setup repair after the clock tree built chains of up to 40 size-1 rebuffer cells and
+  then failed on those paths; chains are now removed between two setup repairs. Liberty's slew
+  limit (2.51 ns) let size-1 gates drive long nets that no timing repair reached; the repairs after
+  global placement and at global route now work to a slew margin of 60%. With both, the base
+  netlist ended global route at -0.06 ns (TNS -0.10 ns) by the flow's estimate, without overflow
+  (p1s), against -0.86 ns in g7 (run r17).
 - Gate-level simulation of the synthesised netlists of both revisions passes every run (the final
   layout's netlist does not exist yet).
 - Hand-off views carry a line naming the command that wrote them, and `make views` / `make
-  final-views` copy them under views/ for the sign-off's comparison. None is committed yet.
+  final-views` copy them under views/ for the sign-off's comparison. Each corner's timing view is
+  written in a session of its own, and now without the functional mode's driving cell on the clock
+  ports, which had counted into every arc (up to 60 ps at the slow corner on release 1.0's layout,
+  run r20).
 
 ## Outline and freeze
 
@@ -224,11 +233,12 @@ before the writes end.
 |---|---|
 | base, default | 30 of 30, 20 of 20 (with `finish_order`) |
 | final, default | 30 of 30, 20 of 20 (with `finish_order`) |
-| base, `--seed 2` | 28 of 30, 18 of 20 (before `finish_order`) |
-| final, `--seed 2` | 27 of 30, 18 of 20 (before `finish_order`) |
+| base, `--seed 2` | 28 of 30, 18 of 20 (with `finish_order`, run r20) |
+| final, `--seed 2` | 27 of 30, 18 of 20 (with `finish_order`, run r20) |
 
 Figures from `signoff run ... --only lock,design,bench,coverage,mutants`; the bars are 26 of 30 and
-14 of 20.
+14 of 20. The `--seed 2` rows were run again at `1e42d67` (`--only lock,design,bench,mutants`), with
+the same survivors as the table above lists for that draw.
 
 ## Use
 
