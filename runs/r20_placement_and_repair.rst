@@ -153,6 +153,15 @@ placement's repair, +0.9% of area). p1's settings were taken into the flow at ``
 the slew margin at ``d4980d7``; the base and final builds were started again from the placement's
 repair with it.
 
+Thread count
+------------
+
+The flow's builds at ``d4980d7`` (8 threads, in ``build/``) ended global placement on the same
+line as the trials at 4 threads (base: iteration 1,279, overflow 0.0998, HPWL 3.708528e+06; final:
+1,280, 0.0995, 3.795364e+06), and the base's clock tree and global route ended on the same
+figures as p1s (+0.02 ns after the tree, -0.06 ns and TNS -0.10 ns at global route). Only these
+printed figures were compared, not the databases.
+
 Global route does not repeat
 ----------------------------
 
