@@ -187,3 +187,56 @@ the timing views with the driving cell on the other inputs only (``all_inputs -n
 mode SDCs are written from the constraints as they stand. It stops if the SDC has not exactly one
 ``set_driving_cell`` on all inputs; given an SDC without that line it failed with FLW-0031, and the
 view written by the committed script equals the one written in the trial.
+
+Builds of both revisions at ``d4980d7``
+---------------------------------------
+
+``make eco handoff`` and ``make final-eco final-handoff`` ran side by side in ``build/`` at the
+flow's 8 threads each, from the synthesised netlists, the floorplans and the global placements of
+the first builds at ``1e42d67`` (global placement is the same with and without the slew margin,
+which acts only afterwards). Figures at the slow corner unless named; "own extraction" is the ECO
+round's OpenRCX extraction, which agreed with the sign-off's within 1 ps in run r18.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Base (``eco``)
+     - Final revision (``final_eco``)
+   * - after the clock tree (flow)
+     - setup +0.02 ns, hold +0.03 ns
+     - setup -0.08 ns, hold +0.03 ns
+   * - global route (flow)
+     - no overflow; repair to +0.103 ns; stage end -0.06 ns, TNS -0.10 ns
+     - no overflow; repair to -0.086 ns, hold -0.030 ns; stage end -0.84 ns, TNS -3.95 ns
+   * - detailed route
+     - 0 violations, 1 h 31 min
+     - 0 violations, 1 h 48 min
+   * - routed, flow's extraction
+     - setup 0.00 ns, TNS 0
+     - setup -0.26 ns, TNS -0.70 ns
+   * - routed, sign-off's extraction (ECO start)
+     - setup -0.363 ns, TNS -7.6 ns; hold +0.010 ns (fast)
+     - setup -0.718 ns, TNS -7.9 ns; hold -0.142 ns (slow), -0.103 ns (fast)
+   * - ECO after ``repair_design`` (slew and capacitance margins of 30%)
+     - setup -0.915 ns, TNS -13.8 ns
+     - setup -0.718 ns, TNS -8.0 ns
+   * - ECO after its setup repair (its own view)
+     - +0.303 ns
+     - -0.441 ns (stuck on the fanout unit's ``out_x0[17]``)
+   * - ECO after hold repair and delay cells (extracted parasitics for nets that kept their pins)
+     - setup +0.025 ns, hold +0.032 ns (fast)
+     - setup -0.435 ns, TNS -2.6 ns, hold +0.032 ns (fast)
+   * - ECO changes
+     - 62 cells added, 1 removed, 72 resized; 257 nets routed again
+     - 292 added, 95 resized; 626 nets routed again
+   * - ECO after routing, own extraction
+     - setup -0.635 ns, TNS -2.6 ns; hold +0.005 ns (fast), then a second pass: +0.031 ns
+     - see the sign-off below
+
+Setup is not met in either layout. In the base, the ECO's ``repair_design`` first made setup worse
+(-0.363 to -0.915 ns), its setup repair then reached +0.303 ns by its own view, and the 257 nets
+that it had changed read 0.66 ns worse once routed and extracted. The round's later passes repair
+hold only, so nothing repaired that. In the final revision the fanout unit's paths from
+``c2_branch`` into ``out_x0`` stayed the worst from the clock tree to the ECO. These are the leads
+for the next build; none was tried in this run.

@@ -391,3 +391,23 @@ its parasitics.
      -
      - 3,865.92 x 967.68
      - +0.103 ns at the end of global route's setup repair
+   * - r20e: base build and ECO round
+     - ``d4980d7``
+     - ECO round routed, 8 threads
+     - -0.635 (round's own extraction)
+     - -2.6
+     - +0.031 (fast, after the second pass)
+     - none
+     - 0 after detailed route
+     - 3,865.92 x 967.68
+     - setup +0.025 before routing the ECO's 257 nets
+   * - r20fe: final revision build and ECO round
+     - ``d4980d7``
+     - ECO round, 8 threads
+     - -0.435 (before routing its changes)
+     - -2.6
+     - +0.032 (fast)
+     - none
+     - 0 after detailed route
+     - 3,865.92 x 967.68
+     - worst the fanout unit's ``out_x0[17]``

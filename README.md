@@ -42,7 +42,8 @@ same clone (not committed; section Hand-off of the run record).
 ## Since the release: toward release 1.1
 
 Release 1.1 takes the design change that meets the sustained rate and closes in the same layouts what
-release 1.0 left open. It is not built yet. What has landed on main since `48b38c1`:
+release 1.0 left open. Both revisions have been laid out and routed (run r20), but neither layout
+meets setup yet, so it is not signed off and not released. What has landed on main since `48b38c1`:
 
 - Specification and plan: rows 0 and 2 of a time-bin straddle also read the other bin through the
   bank's write port in a cycle in which it writes nothing (interface note, Both bins in one pass;
@@ -82,6 +83,13 @@ release 1.0 left open. It is not built yet. What has landed on main since `48b38
   global placement and at global route now work to a slew margin of 60%. With both, the base
   netlist ended global route at -0.06 ns (TNS -0.10 ns) by the flow's estimate, without overflow
   (p1s), against -0.86 ns in g7 (run r17).
+- Layouts (runs/r20_placement_and_repair.rst, builds at `d4980d7`, 8 threads): both revisions
+  routed without violations and without overflow at global route. The base's ECO reached +0.303 ns
+  by its own estimate, but the 257 nets it changed read 0.66 ns worse once routed, and it ended at
+  -0.635 ns by its own extraction; its `repair_design` (30% margins) had first made setup worse, from
+  -0.363 to -0.915 ns. The final revision's ECO stopped at -0.435 ns on the fanout unit's paths
+  from `c2_branch` into `out_x0`, the worst from the clock tree on. No views are committed and
+  `runs/signoff.csv` is not renewed, because neither layout is final.
 - Gate-level simulation of the synthesised netlists of both revisions passes every run (the final
   layout's netlist does not exist yet).
 - Hand-off views carry a line naming the command that wrote them, and `make views` / `make
