@@ -240,3 +240,8 @@ that it had changed read 0.66 ns worse once routed and extracted. The round's la
 hold only, so nothing repaired that. In the final revision the fanout unit's paths from
 ``c2_branch`` into ``out_x0`` stayed the worst from the clock tree to the ECO. These are the leads
 for the next build; none was tried in this run.
+
+The picture ``r20_base_route.png`` shows the base's routed layout before its ECO (``base/6_final``,
+drawn by ``make image``): cell area per 10 um bin, the core clock's own trunk and taps, and the
+fabric clock. Several areas of the upper centre and of the bottom band read 85 to 100% per bin; the
+utilization check was not run on it.
