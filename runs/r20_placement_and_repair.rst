@@ -245,3 +245,24 @@ The picture ``r20_base_route.png`` shows the base's routed layout before its ECO
 drawn by ``make image``): cell area per 10 um bin, the core clock's own trunk and taps, and the
 fabric clock. Several areas of the upper centre and of the bottom band read 85 to 100% per bin; the
 utilization check was not run on it.
+
+Sign-off of the base's ECO layout (r20e)
+----------------------------------------
+
+``signoff run signoff/segfind.toml -j 8`` on ``eco/6_final`` (excerpt in ``r20e_signoff.txt``;
+drc, ir and the record had not ended when this was written):
+
+* slack fails: setup -0.634 ns at the slow corner, from the fanout unit's ``c2_branch[0]`` to
+  ``out_x0[16]``, 5 of 21,865 endpoints, 2.568 ns in all. The round's own extraction had read
+  -0.635 ns, so the two agree within 1 ps again. The base and the final revision now fail on the
+  same family of paths.
+* routing fails: Min_Area on Metal2 (15,000 listed), Metal3 (2,967) and Metal4 (1,437), Metal2
+  spacing (16, on one net of lane 0's fit unit) and one NS_Metal. Run r16's layouts passed this
+  check. The sign-off notes that no wire has a patch and that ``extract_parasitics`` drops patches,
+  so a database must be written before it. ``flow/eco.tcl`` has run its own OpenRCX extraction on
+  the routed database since ``a55a11e`` and writes ``6_1_fill.odb`` afterwards, which fits, but
+  the cause has not been shown: the base's routed database before the ECO was not checked by the
+  sign-off's routing rules.
+* every other check that had ended passed: lock, design, size, structure, bench, crossings,
+  placement, equiv, coverage, grid, parasitics, electrical, corners, antenna, frozen, power,
+  exceptions, constrained, clocks, gatesim (24 of 24), sdc, macros, ir, mutants, lvs.

@@ -88,7 +88,10 @@ meets setup yet, so it is not signed off and not released. What has landed on ma
   by its own estimate, but the 257 nets it changed read 0.66 ns worse once routed, and it ended at
   -0.635 ns by its own extraction; its `repair_design` (30% margins) had first made setup worse, from
   -0.363 to -0.915 ns. The final revision's ECO stopped at -0.435 ns on the fanout unit's paths
-  from `c2_branch` into `out_x0`, the worst from the clock tree on. No views are committed and
+  from `c2_branch` into `out_x0`, the worst from the clock tree on. The sign-off of the base's ECO
+  layout read -0.634 ns on that same family of paths, and its routing check failed on about 19,400
+  Min_Area marks and 16 Metal2 spacings, most likely because the ECO round writes its database after
+  its own extraction, which drops wire patches (not shown yet; runs/r20e_signoff.txt). No views are committed and
   `runs/signoff.csv` is not renewed, because neither layout is final.
 - Gate-level simulation of the synthesised netlists of both revisions passes every run (the final
   layout's netlist does not exist yet).
