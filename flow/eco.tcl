@@ -3,7 +3,10 @@ utl::set_metrics_stage "eco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_START).odb $::env(ECO_START).sdc
 set_propagated_clock [all_clocks]
-source [file join [file dirname [file normalize [info script]]] global_route.tcl]
+set ::flow_dir [file dirname [file normalize [info script]]]
+source [file join $::flow_dir global_route.tcl]
+source [file join $::flow_dir rebuffer_chains.tcl]
+source [file join $::flow_dir useful_skew.tcl]
 
 set block [ord::get_db_block]
 
@@ -36,33 +39,23 @@ proc report_state { title } {
 
 # OWN EXTRACTION
 # The round extracts its own routed result with OpenRCX, the kit's rules and the cut resistances
-# (ohm) that the sign-off's extraction sets. The tech's own values are put back afterwards, so the
-# database keeps its tech as it came. The rules give nominal capacitance; the slow and fast corners
-# take it 12% up and down, through the SPEF's capacitance unit.
-set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set cut_resistances [dict create Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2]
+# that the sign-off's extraction sets, in a session of its own (flow/extract.tcl): extraction in
+# this session would drop the router's patches from the database that the round writes. The rules
+# give nominal capacitance; the slow and fast corners take it 12% up and down, through the SPEF's
+# capacitance unit.
 set corner_capacitance [dict create slow 1.12 fast 0.88]
 
 proc extract_round { name } {
   global spef_files corner_capacitance
-  set tech [ord::get_db_tech]
-  set saved [dict create]
-  dict for { layer ohms } $::cut_resistances {
-    set cut [$tech findLayer $layer]
-    dict set saved $layer [$cut getResistance]
-    $cut setResistance $ohms
-  }
-  if { ![info exists ::rcx_corner_defined] } {
-    define_process_corner -ext_model_index 0 X
-    set ::rcx_corner_defined 1
-  }
-  extract_parasitics -ext_model_file $::extraction_rules
   set folder $::env(OBJECTS_DIR)/eco_extraction_$name
   file mkdir $folder
-  write_spef $folder/nominal.spef
-  dict for { layer ohms } $saved {
-    [$tech findLayer $layer] setResistance $ohms
+  write_db $folder/routed.odb
+  exec env EXTRACT_DB=$folder/routed.odb EXTRACT_SPEF=$folder/nominal.spef $::env(OPENROAD_EXE) \
+    -exit -no_init -threads $::env(NUM_CORES) [file join $::flow_dir extract.tcl] > $folder/extract.log 2>@1
+  if { ![file readable $folder/nominal.spef] } {
+    utl::error FLW 57 "The extraction of round $name wrote no SPEF: see $folder/extract.log"
   }
+  file delete $folder/routed.odb
   dict for { corner file } $spef_files {
     exec sed "s/^\\*C_UNIT .*/*C_UNIT [dict get $corner_capacitance $corner] PF/" \
       $folder/nominal.spef > $folder/$file
@@ -311,10 +304,40 @@ estimate_parasitics $parasitics_source
 read_parasitics $::env(ECO_SPEF_DIR)
 report_state "After the incremental route opened"
 
+# REPAIR
+# Each repair times the nets that it touches by placement estimates, resized cells' nets too, which
+# read better than their extraction: run r20e's view after the setup repair was +0.303 ns, and
+# +0.025 ns once the nets that kept their pins had the sign-off's parasitics back. Each setup repair
+# is therefore followed by that refresh, and by the removal of rebuffer chains, and repeated while
+# it gains and stays under the setup margin.
+proc refresh_parasitics { } {
+  read_parasitics $::env(ECO_SPEF_DIR)
+  estimate_nets [rewired_nets $::pins_before]
+}
+
 repair_design_helper
-report_state "After repair_design"
-repair_timing_helper -setup
-report_state "After setup repair"
+refresh_parasitics
+report_state "After repair_design, with extracted parasitics for every net that kept its pins"
+for { set round 1 } { $round <= 3 } { incr round } {
+  set start [worst_slack -max]
+  repair_timing_helper -setup
+  remove_rebuffer_chains refresh_parasitics
+  report_state "After setup repair $round, with extracted parasitics for every net that kept its pins"
+  if { [worst_slack -max] >= $::env(SETUP_SLACK_MARGIN) || [worst_slack -max] < $start + 0.005 } {
+    break
+  }
+}
+# What the setup repair leaves gets useful skew (flow/useful_skew.tcl): registers still under the
+# setup margin at D are clocked later where their output paths keep the margin and D keeps 0.1 ns
+# of hold, and the setup repair runs once more.
+set skewed [useful_skew $::env(SETUP_SLACK_MARGIN) $::env(SETUP_SLACK_MARGIN) 0.1 eco_$::env(FLOW_VARIANT)]
+if { $skewed > 0 } {
+  refresh_parasitics
+  report_state "After useful skew on $skewed registers"
+  repair_timing_helper -setup
+  remove_rebuffer_chains refresh_parasitics
+  report_state "After the last setup repair, with extracted parasitics for every net that kept its pins"
+}
 repair_timing_helper -hold
 report_state "After hold repair, by the repair's own view"
 
