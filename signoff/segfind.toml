@@ -91,6 +91,21 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "NONSEQ and SEQ start a transfer alike, and IDLE and BUSY both get a zero-wait OKAY, so the slave reads only ahb_htrans[1]"
 
+# HAND-OFF VIEWS
+# The views under views/base (copied by 'make views') are compared with the ones just built from this
+# layout ('make handoff'): the abstract, the Liberty view of each corner and the SDC of each mode.
+[[rebuilt]]
+committed = "views/base/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/base/*.lib"
+built = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/base/*.sdc"
+built = "build/handoff/*.sdc"
+
 # DECKS
 # Over 10,000 cells a release leaves out the kit's extra rules, which take over an hour on this die.
 [decks]

@@ -105,6 +105,21 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "NONSEQ and SEQ start a transfer alike, and IDLE and BUSY both get a zero-wait OKAY, so the slave reads only ahb_htrans[1]"
 
+# HAND-OFF VIEWS
+# The views under views/final (copied by 'make final-views') are compared with the ones just built from this
+# layout ('make final-handoff'): the abstract, the Liberty view of each corner and the SDC of each mode.
+[[rebuilt]]
+committed = "views/final/*.lef"
+built = "build/handoff-final/*.lef"
+
+[[rebuilt]]
+committed = "views/final/*.lib"
+built = "build/handoff-final/*.lib"
+
+[[rebuilt]]
+committed = "views/final/*.sdc"
+built = "build/handoff-final/*.sdc"
+
 # DECKS
 # Over 10,000 cells a release leaves out the kit's extra rules, which take over an hour on this die.
 [decks]
