@@ -403,11 +403,31 @@ its parasitics.
      - setup +0.025 before routing the ECO's 257 nets
    * - r20fe: final revision build and ECO round
      - ``d4980d7``
-     - ECO round, 8 threads
-     - -0.435 (before routing its changes)
-     - -2.6
-     - +0.032 (fast)
+     - ECO round routed, 8 threads
+     - -2.384 (round's own extraction after routing; -0.435 before)
+     - -10.7
+     - +0.023 (fast)
      - none
      - 0 after detailed route
      - 3,865.92 x 967.68
-     - worst the fanout unit's ``out_x0[17]``
+     - 224 setup buffers, 193 of them in 11 rebuffer chains (run r21's record); not signed off
+   * - r21e: base ECO round again, from r20's routed base
+     - ``bf74d40``
+     - ECO round routed, signed off, 8 threads
+     - +0.167 (sign-off; own extraction +0.167)
+     - 0
+     - +0.017 (fast, sign-off)
+     - none
+     - 0 (sign-off's routing and drc checks)
+     - 3,865.92 x 967.68
+     - 1,291,740; SIGNOFF PASS (32 passed); own checks fail on utilization (55 bins)
+   * - r21fe: final revision's ECO round again, from r20's routed final revision
+     - ``bf74d40``
+     - ECO round routed, signed off, 8 threads
+     - +0.051 (sign-off; own extraction +0.051)
+     - 0
+     - +0.015 (fast, sign-off)
+     - none
+     - 0 (sign-off's routing and drc checks)
+     - 3,865.92 x 967.68
+     - 1,319,180; SIGNOFF PASS (31 passed); own checks fail on utilization (64 bins) and clock skew (20 port registers over 300 ps at the slow corner)

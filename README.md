@@ -42,8 +42,10 @@ same clone (not committed; section Hand-off of the run record).
 ## Since the release: toward release 1.1
 
 Release 1.1 takes the design change that meets the sustained rate and closes in the same layouts what
-release 1.0 left open. Both revisions have been laid out and routed (run r20), but neither layout
-meets setup yet, so it is not signed off and not released. What has landed on main since `48b38c1`:
+release 1.0 left open. The layouts of both revisions from run r21 give SIGNOFF PASS, and their
+hand-off views are committed under views/. Release 1.1 is not made yet: our own utilization check
+fails on both layouts and our clock-skew check on the final revision's, and `make -j2 signoff` has
+not been run from a clean checkout of these commits, so no `--release` run has been made either. What has landed on main since `48b38c1`:
 
 - Specification and plan: rows 0 and 2 of a time-bin straddle also read the other bin through the
   bank's write port in a cycle in which it writes nothing (interface note, Both bins in one pass;
@@ -83,23 +85,47 @@ meets setup yet, so it is not signed off and not released. What has landed on ma
   global placement and at global route now work to a slew margin of 60%. With both, the base
   netlist ended global route at -0.06 ns (TNS -0.10 ns) by the flow's estimate, without overflow
   (p1s), against -0.86 ns in g7 (run r17).
-- Layouts (runs/r20_placement_and_repair.rst, builds at `d4980d7`, 8 threads): both revisions
-  routed without violations and without overflow at global route. The base's ECO reached +0.303 ns
-  by its own estimate, but the 257 nets it changed read 0.66 ns worse once routed, and it ended at
-  -0.635 ns by its own extraction; its `repair_design` (30% margins) had first made setup worse, from
-  -0.363 to -0.915 ns. The final revision's ECO stopped at -0.435 ns on the fanout unit's paths
-  from `c2_branch` into `out_x0`, the worst from the clock tree on. The sign-off of the base's ECO
-  layout read -0.634 ns on that same family of paths, and its routing check failed on about 19,400
-  Min_Area marks and 16 Metal2 spacings, most likely because the ECO round writes its database after
-  its own extraction, which drops wire patches (not shown yet; runs/r20e_signoff.txt). No views are committed and
-  `runs/signoff.csv` is not renewed, because neither layout is final.
-- Gate-level simulation of the synthesised netlists of both revisions passes every run (the final
-  layout's netlist does not exist yet).
+- Layouts of run r20 (runs/r20_placement_and_repair.rst, builds at `d4980d7`, 8 threads): both
+  revisions routed without violations and without overflow at global route, but neither ECO round
+  met setup (base -0.634 ns by the sign-off, final revision -2.384 ns by the round's own
+  extraction), and the base's ECO layout failed the sign-off's routing rules (Min_Area).
+- ECO round (runs/r21_eco_chains_and_skew.rst, `bf74d40`), run again on r20's routed databases
+  against the same sign-off extractions. Three causes were found in it and removed: its setup repair
+  strung rebuffer cells in series (26 `sg13g2_buf_1`, 3.3 ns, on the base's worst path; 193 cells in
+  the final revision's round), so the chains are now removed after each setup repair, which is
+  repeated against the sign-off's parasitics; its view after a repair read too well because the
+  repair times every net it touches by estimates (+0.303 ns against +0.025 ns), so those nets get the
+  extracted parasitics back after each repair; and its own extraction, run in the round's session,
+  dropped the router's patches from the database it then wrote (130,617 patches before, 428 after,
+  hence the Min_Area failures), so it now extracts a copy in a session of its own. A register that
+  stays under the setup margin gets useful skew: a delay cell in front of its clock pin, where its
+  output paths keep the margin and its D input 0.1 ns of hold, and never on a port's path. In the
+  final revision this took the fanout unit's issue registers, clocked 0.65 ns before the registers
+  that feed them across paths spread over 1.5 mm, from -0.503 ns to +0.023 ns.
+- Sign-off of run r21 (excerpts in runs/r21e_signoff.txt and runs/r21fe_signoff.txt; figures in
+  runs/signoff.csv, recorded by these runs). Base (`eco`): `SIGNOFF PASS segfind: 32 passed`;
+  setup +0.167 ns at the slow corner, hold +0.017 ns at the fast corner. Final revision
+  (`final_eco`): `SIGNOFF PASS segfind-final: 31 passed`; setup +0.051 ns, hold +0.015 ns. Both
+  agree with the rounds' own extractions within 1 ps, and both compare the committed views with the
+  ones just built (`rebuilt`). Our own checks: scan shift, four-state reset and TopMetal2 pass on
+  both; clock skew passes on the base and fails on the final revision at the slow corner (20 of 427
+  port registers up to 436 ps after the mean, as on its layout before the ECO); utilization fails on
+  both, with 55 and 64 bins of 50 um above 90% of their free area and the band south-west of the
+  banks over its 60% (62.0% and 64.7%). The clock tree adds most of that density over the ranking.
+  Both are listed in `signoff/pending`.
+- Repeatability of the ECO round: the final revision's round, run twice from one database at 8
+  threads, wrote the same database (same MD5 sum, run r21).
+- Gate-level simulation passes every run on the synthesised netlists of both revisions and, in the
+  sign-off of run r21, on both final layouts' netlists (24 of 24 each).
 - Hand-off views carry a line naming the command that wrote them, and `make views` / `make
   final-views` copy them under views/ for the sign-off's comparison. Each corner's timing view is
   written in a session of its own, and now without the functional mode's driving cell on the clock
   ports, which had counted into every arc (up to 60 ps at the slow corner on release 1.0's layout,
-  run r20).
+  run r20). The views of both revisions from run r21's layouts are committed (views/base,
+  views/final), and both sign-off configurations list them under `[[rebuilt]]`, so each sign-off
+  compares them with the views just built.
+
+![Routed layout of the base revision after the ECO, run r21e](runs/r21e_route.png)
 
 ## Outline and freeze
 
