@@ -185,3 +185,17 @@ The final revision's round was run a second time from the same input (``final/5_
 SPEF files, 8 threads) in a scratch work area. Its ``6_1_fill.odb`` has the same MD5 sum as the
 first round's (``a4415b4c5f9cbdd85bde625e58df93af``), its SDC is the same file, and its messages on
 chains, useful skew, changes and slack are the same lines. The base's round was not repeated.
+
+Open after this run
+-------------------
+
+* ``make -j2 signoff`` has not been run from a clean checkout at these commits, so neither revision
+  has had its ``--release`` run.
+* Global route does not repeat byte for byte (run r20), so a clean rebuild's layouts may differ
+  from r21's from global route on. The committed views would then differ from the rebuilt ones
+  wherever the layout shows: the Liberty figures (1% or 0.5 ps allowed) and the mode SDCs, whose
+  port delays name the register at the mean clock arrival as their reference pin. Whether the
+  detailed route from the two global routes differs was not run.
+* The final revision's flow ended global route at -0.84 ns by its own estimate (run r20); the
+  setup near zero before detailed routing that the plan asks for is met by the base only.
+* Utilization (both) and clock skew (final revision), as above.
