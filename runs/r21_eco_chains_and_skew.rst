@@ -168,7 +168,10 @@ Own checks
   registers arrive more than 300 ps after core_clk's mean, the worst ``g_sl[0].u_hit_port``'s
   ``port_time[31]`` at 436 ps; the fast corner passes. The same check on the final revision's routed
   layout before the ECO (run r20, ``final/6_final``) reads the same figures, so its clock-tree stage
-  made them; the sign-off's clocks check passes. Listed in ``signoff/pending``.
+  made them; the sign-off's clocks check passes. The late registers' clock runs through tap 1's
+  subtree, where ``clkbuf_1_0_0_clktree_tap_1_net_regs`` drives 0.225 pF at 0.183 ns of slew into
+  ``clkbuf_1_0_1`` (0.305 ns), a long branch that the tree builder made (slow corner, the final
+  layout's SPEF from the flow). Listed in ``signoff/pending``.
 * utilization fails in both: base 55 bins of 50 um above 90% of their free area and the band
   south-west of the banks at 62.0% (limit 60%), final revision 64 bins and 64.7%. Read on the base's
   stage databases: after placement one bin was above 90% (90.6%) and the band at 58.0%; after the
