@@ -187,7 +187,9 @@ Repeatability of the ECO round
 The final revision's round was run a second time from the same input (``final/5_route``, the same
 SPEF files, 8 threads) in a scratch work area. Its ``6_1_fill.odb`` has the same MD5 sum as the
 first round's (``a4415b4c5f9cbdd85bde625e58df93af``), its SDC is the same file, and its messages on
-chains, useful skew, changes and slack are the same lines. The base's round was not repeated.
+chains, useful skew, changes and slack are the same lines. The base's round, run a second time in
+the same way from ``base/5_route``, also wrote the same ``6_1_fill.odb``
+(``05707a81955a8a1b58e189e695d11102``) and the same SDC.
 
 Open after this run
 -------------------

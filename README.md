@@ -113,8 +113,8 @@ not been run from a clean checkout of these commits, so no `--release` run has b
   both, with 55 and 64 bins of 50 um above 90% of their free area and the band south-west of the
   banks over its 60% (62.0% and 64.7%). The clock tree adds most of that density over the ranking.
   Both are listed in `signoff/pending`.
-- Repeatability of the ECO round: the final revision's round, run twice from one database at 8
-  threads, wrote the same database (same MD5 sum, run r21).
+- Repeatability of the ECO round: each revision's round, run twice from one database at 8 threads,
+  wrote the same database and SDC (same MD5 sums, run r21).
 - Gate-level simulation passes every run on the synthesised netlists of both revisions and, in the
   sign-off of run r21, on both final layouts' netlists (24 of 24 each).
 - Hand-off views carry a line naming the command that wrote them, and `make views` / `make
