@@ -71,8 +71,12 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export MAX_PLACE_STEP_COEF = 1.02
 # At the 50% outline the default spread the centre's logic thin, and the ranking's paths grew by
 # over 2 ns. Packing it as tightly as at the first outline (0.69) or a little more keeps them short.
+# At 0.40 (target 0.758) the ranking's bins were 76 to 80% full after placement, and the clock tree
+# added up to 20 points there (run r20, clock-tree stage: 43 bins over 90%). At 0.28 the base's target is 0.708
+# and placement converged (iteration 1,290); at 0.20 (0.674) it diverged near an overflow of 0.11
+# and reverted to overflow 0.25 (run r22 trials).
 # flow/pre_global_place.tcl adds this to the uniform density of the whole core, lanes included.
-export PLACE_DENSITY_LB_ADDON = 0.40
+export PLACE_DENSITY_LB_ADDON = 0.28
 # Slew limit 60% under Liberty's 2.51 ns for the repairs after global placement and at global route.
 # At Liberty's limit, size-1 gates were left driving 0.12 to 0.26 pF at 1.6 to 2.5 ns of slew on the
 # fanout unit's and the fit lanes' worst paths, and no timing repair reached them: the base ended

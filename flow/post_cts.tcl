@@ -67,25 +67,33 @@ proc gated_feed { net from x y master } {
   return $inst
 }
 
-# Greedy groups: the westmost point left takes its nearest neighbours within reach, up to size.
+# Groups by recursive bisection: a set of points is cut across its longer side, the first part
+# taking a multiple of size, until each part has at most size points within reach (half-perimeter
+# of its box). Greedy groups round the westmost point (runs r09 to r21) left 997 leaves for 2,718
+# sinks, 175 of them with a single sink, and 548 buffers above them, because a word's flops sit
+# among other words' flops: 27,400 um2 of buffers, most of them over the ranking (run r20's base).
+proc gated_extent { points } {
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  list [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }] \
+    [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+}
+
 proc gated_groups { points reach size } {
-  set groups {}
-  set points [lsort -integer -index 0 $points]
-  while { [llength $points] } {
-    lassign [lindex $points 0] x0 y0
-    set near {}
-    foreach point $points {
-      lassign $point x y
-      set distance [expr { abs($x - $x0) + abs($y - $y0) }]
-      if { $distance <= $reach } {
-        lappend near [list $distance $point]
-      }
-    }
-    set taken [lmap entry [lrange [lsort -integer -index 0 $near] 0 [expr { $size - 1 }]] { lindex $entry 1 }]
-    lappend groups $taken
-    set points [lmap point $points { expr { $point in $taken ? [continue] : $point } }]
+  set count [llength $points]
+  lassign [gated_extent $points] dx dy
+  if { $count <= 1 || ($count <= $size && $dx + $dy <= $reach) } {
+    return [list $points]
   }
-  return $groups
+  set axis [expr { $dx >= $dy ? 0 : 1 }]
+  set sorted [lsort -integer -index $axis [lsort -integer -index [expr { 1 - $axis }] $points]]
+  if { $count > $size } {
+    set first [expr { $size * int(ceil(ceil(double($count) / $size) / 2.0)) }]
+  } else {
+    set first [expr { ($count + 1) / 2 }]
+  }
+  concat [gated_groups [lrange $sorted 0 [expr { $first - 1 }]] $reach $size] \
+    [gated_groups [lrange $sorted $first end] $reach $size]
 }
 
 proc gated_centre { points } {
@@ -94,20 +102,20 @@ proc gated_centre { points } {
   list [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
 }
 
-# Leaves of up to eight sinks within 60 um, then levels of up to four buffers each, the reach
-# doubling from 150 um until one buffer is left. Every sink sees the same number of levels.
+# Leaves of up to eight sinks within 200 um, then levels of up to eight buffers each, the reach
+# doubling from 400 um until one buffer is left. Every sink sees the same number of levels.
 proc gated_build { net from sinks } {
   set points [lmap iterm $sinks { list {*}[centre $iterm] $iterm }]
   set level {}
-  foreach group [gated_groups $points [ord::microns_to_dbu 60] 8] {
+  foreach group [gated_groups $points [ord::microns_to_dbu 200] 8] {
     lassign [gated_centre $group] x y
     lappend level [list $x $y leaf [lmap point $group { lindex $point 2 }]]
   }
-  set reach [ord::microns_to_dbu 150]
+  set reach [ord::microns_to_dbu 400]
   set levels [list $level]
   while { [llength $level] > 1 } {
     set next {}
-    foreach group [gated_groups $level $reach 4] {
+    foreach group [gated_groups $level $reach 8] {
       lassign [gated_centre $group] x y
       lappend next [list $x $y node $group]
     }

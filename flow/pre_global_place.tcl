@@ -42,3 +42,4 @@ if { [env_var_exists_and_non_empty PLACE_DENSITY_LB_ADDON] } {
 utl::info FLW 53 "Uniform density of the core $core_density, target density $::env(PLACE_DENSITY)."
 
 source [file join $flow_dir lane_regions.tcl]
+source [file join $flow_dir band_reserve.tcl]
