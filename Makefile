@@ -254,11 +254,14 @@ signoff-start:
 	rm -rf $(STATUS)
 	mkdir -p $(STATUS)
 
+# The hand-off reads the ECO's layout, and its target names no prerequisite (so that 'make handoff'
+# does not run the ECO again): under make -j2 it ran beside the ECO and failed at once (run r22), so
+# each build calls the two one after the other.
 build-base: signoff-start
-	$(call run_step,base-build,$(MAKE) eco handoff)
+	$(call run_step,base-build,$(MAKE) eco && $(MAKE) handoff)
 
 build-final: signoff-start
-	$(call run_step,final-build,$(MAKE) final-eco final-handoff)
+	$(call run_step,final-build,$(MAKE) final-eco && $(MAKE) final-handoff)
 
 signoff-base: build-base
 	if $(call built,base); then $(call run_step,base,$(SIGNOFF)); else $(call set_status,base,FAIL (build)); fi
