@@ -22,6 +22,8 @@ printf '#!/bin/sh\nexit 0\n' > "$dir/scripts/reset_x.sh"
 printf '#!/bin/sh\necho "openroad stand-in $*"\n' > "$dir/bin/openroad"
 printf '#!/bin/sh\necho "sign-off stand-in $*"\ncase " $* " in *" --release "*) [ -z "$RELEASE_FAILS" ] ;; esac\n' > "$dir/bin/signoff-stand-in"
 # The flow stand-in writes the view that a hand-off call asks for, so that the views can be stamped.
+# An ECO call takes two seconds and leaves a mark; a hand-off call fails unless its variant's ECO
+# has left one, since the hand-off reads the ECO's layout (run r22 ran them side by side).
 cat > "$dir/bin/flow-stand-in" <<'STAND_IN'
 #!/bin/sh
 for arg in "$@"; do
@@ -29,8 +31,18 @@ for arg in "$@"; do
         HANDOFF_DIR=*) views=${arg#*=} ;;
         CORNERS=*) corner=${arg#*=} ;;
         HANDOFF_MODE=*) mode=${arg#*=} ;;
+        FLOW_VARIANT=*) variant=${arg#*=} ;;
+        RUN_SCRIPT=*/eco.tcl) eco=1 ;;
     esac
 done
+if [ -n "$eco" ]; then
+    sleep 2
+    touch "eco_done_$variant"
+fi
+if [ -n "$views" ] && [ ! -e "eco_done_$variant" ]; then
+    echo "flow stand-in: hand-off of $variant before its ECO"
+    exit 1
+fi
 if [ -n "$views" ] && [ -n "$mode" ]; then
     echo "create_clock" > "$views/segfind_$mode.sdc"
 elif [ -n "$views" ]; then
@@ -51,6 +63,7 @@ done
 scenario() {
     local name=$1 expected_exit=$2 expected=$3
     shift 3
+    rm -f "$dir"/eco_done_*
     (cd "$dir" && PATH=$dir/bin:$PATH RELEASE_FAILS=${RELEASE_FAILS:-} make -j2 signoff ORFS="$dir/bin/flow-stand-in" \
         FINAL_ORFS="$dir/bin/flow-stand-in" SIGNOFF="signoff-stand-in run signoff/segfind.toml" \
         FINAL_SIGNOFF="signoff-stand-in run signoff/segfind_final.toml" PYTHON_EXE=python3 "$@") > "$dir/$name.log" 2>&1
