@@ -431,3 +431,43 @@ its parasitics.
      - 0 (sign-off's routing and drc checks)
      - 3,865.92 x 967.68
      - 1,319,180; SIGNOFF PASS (31 passed); own checks fail on utilization (64 bins) and clock skew (20 port registers over 300 ps at the slow corner)
+   * - r22 tB: base placement and clock tree at density addon 0.28
+     - ``6b8ace4`` (addon on the command line)
+     - clock tree, 4 threads, scratch
+     - +0.04 (after the tree's repair)
+     - 0
+     - +0.03
+     - not run
+     - not run
+     - 3,865.92 x 967.68
+     - global placement converged (iteration 1,290); 9 bins over 90% and south band west 63.4% after the tree (tA at 0.20 diverged)
+   * - r22 tC2: word subtrees by bisection on r20's base placement
+     - ``6b8ace4`` with the new ``flow/post_cts.tcl``
+     - clock tree, 3 threads, scratch
+     - +0.02 (after the tree's repair)
+     - 0
+     - +0.03
+     - not run
+     - not run
+     - 3,865.92 x 967.68
+     - 795 word-subtree buffers against 1,546; 12 bins over 90% against 43; south band west 62.0%
+   * - r22e: base, room for the clock tree, from synthesis in a fresh clone
+     - ``9326f05`` (flow ``738f495``)
+     - ECO round routed, signed off, 8 threads
+     - +0.193 (sign-off; own extraction +0.193); -0.07 at global route
+     - 0
+     - +0.028 (fast, sign-off)
+     - none
+     - 0 (routing and drc pass); **antenna fails on one net** (ratio 214.77)
+     - 3,865.92 x 967.68
+     - 1,281,080; SIGNOFF FAIL (29 passed; failed: antenna); own checks fail on utilization (4 bins)
+   * - r22fe: final revision, room for the clock tree, from synthesis in a fresh clone
+     - ``9326f05`` (flow ``738f495``)
+     - ECO round routed, signed off, 8 threads
+     - +0.240 (sign-off; own extraction +0.240); +0.10 at global route
+     - 0
+     - +0.020 (fast, sign-off)
+     - none
+     - 0 (routing, drc, antenna pass)
+     - 3,865.92 x 967.68
+     - 1,301,700; SIGNOFF PASS (30 passed); own checks fail on utilization (7 bins)

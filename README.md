@@ -42,10 +42,14 @@ same clone (not committed; section Hand-off of the run record).
 ## Since the release: toward release 1.1
 
 Release 1.1 takes the design change that meets the sustained rate and closes in the same layouts what
-release 1.0 left open. The layouts of both revisions from run r21 give SIGNOFF PASS, and their
-hand-off views are committed under views/. Release 1.1 is not made yet: our own utilization check
-fails on both layouts and our clock-skew check on the final revision's, and `make -j2 signoff` has
-not been run from a clean checkout of these commits, so no `--release` run has been made either. What has landed on main since `48b38c1`:
+release 1.0 left open. Release 1.1 is not made yet. The latest layouts, run r22's from a fresh clone of
+`9326f05` (runs/r22_room_for_the_tree.rst), are those whose hand-off views are committed under views/:
+the final revision's ends `SIGNOFF PASS segfind-final: 30 passed` (setup +0.240 ns, hold +0.020 ns),
+the base's `SIGNOFF FAIL` on one net over the antenna limit (listed in `signoff/pending`), and our own
+utilization check fails on both with 4 and 7 dense bins. The run was not the release run: it was started as `make -j2 signoff`, whose hand-off
+calls then failed beside the ECO (since fixed), and its steps were finished by hand, without the
+`--release` runs. The earlier layouts of run r21 gave SIGNOFF PASS in both revisions and are
+superseded. What has landed on main since `48b38c1`:
 
 - Specification and plan: rows 0 and 2 of a time-bin straddle also read the other bin through the
   bank's write port in a cycle in which it writes nothing (interface note, Both bins in one pass;
@@ -121,11 +125,33 @@ not been run from a clean checkout of these commits, so no `--release` run has b
   final-views` copy them under views/ for the sign-off's comparison. Each corner's timing view is
   written in a session of its own, and now without the functional mode's driving cell on the clock
   ports, which had counted into every arc (up to 60 ps at the slow corner on release 1.0's layout,
-  run r20). The views of both revisions from run r21's layouts are committed (views/base,
+  run r20). The views of both revisions from run r22's layouts are committed (views/base,
   views/final), and both sign-off configurations list them under `[[rebuilt]]`, so each sign-off
   compares them with the views just built.
+- Room for the clock tree (run r22, runs/r22_room_for_the_tree.rst). The post-clock-tree script's
+  gated word subtrees had 1,546 buffers for 2,718 sinks (175 leaves with one sink), because a word's
+  flops sit among other words' flops; they are now grouped by recursive bisection (855 buffers in
+  the base). The density target is 0.708 (addon 0.28; at 0.20 global placement diverged), and fixed
+  fillers hold 8% of both south bands during global placement. Both revisions converged in global
+  placement, reached detailed routing without overflow and with setup -0.07 ns (base) and +0.10 ns
+  (final revision, -0.84 ns in run r20) by the flow's estimate, and routed clean. ECO ends by its own
+  extraction: base setup +0.193 ns, hold +0.028 ns; final revision setup +0.240 ns, hold +0.020 ns.
+  Own checks: clock skew now passes in both (run r21's miss in the final revision is gone), scan
+  shift, four-state reset and TopMetal2 pass; utilization fails with 4 bins (base) and 7 bins (final
+  revision), against 55 and 64 in run r21, and both south bands pass. The bins left lie in the strip
+  between gain table 0 and lane 1's box, at the top edge over the output pins and (final revision)
+  beside table 0 with the register block. Sign-off of the base: `SIGNOFF FAIL segfind: 29 passed;
+  failed: antenna` (runs/r22e_signoff.txt): one net, net28624, at ratio 214.77 against 200 on a
+  `sg13g2_buf_1` input, which the ECO's diode round did not mend; setup +0.193 ns and hold +0.028 ns
+  equal the round's own figures. Final revision: `SIGNOFF PASS segfind-final: 30 passed`
+  (runs/r22fe_signoff.txt), setup +0.240 ns and hold +0.020 ns. In both, `lock` read N/A (the clone
+  lies outside the project's own folder) and `rebuilt` compared views copied from the same build.
+  `runs/signoff.csv` is recorded by these two runs.
+- `make -j2 signoff` ran each build's hand-off beside its ECO, since `make eco handoff` under `-j2`
+  runs both goals at once; each build now calls them one after the other, and the sign-off steps
+  test fails on the old Makefile.
 
-![Routed layout of the base revision after the ECO, run r21e](runs/r21e_route.png)
+![Routed layout of the base revision after the ECO, run r22e](runs/r22e_route.png)
 
 ## Outline and freeze
 
