@@ -256,6 +256,8 @@ the area left of the gain tables is used, and the bins over the ranking are ligh
 Open after this run
 -------------------
 
-* Base: the antenna net (``segfind:antenna`` in ``signoff/pending``).
+* Base: the antenna net (``segfind:antenna`` in ``signoff/pending``). With that row,
+  ``signoff run signoff/segfind.toml --only lock,antenna`` in the project's folder, on this layout,
+  read lock PASS and antenna OPEN.
 * Utilization in both revisions (4 and 7 bins), as above.
 * Global route's repeatability, and a release run from a clean checkout with ``--release``.
