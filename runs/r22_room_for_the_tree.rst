@@ -235,8 +235,12 @@ corner, hold +0.028 ns at the fast corner, equal to the ECO round's own extracti
 over the antenna limit is ``net28624`` on Metal3 at ``place24288/A`` (ratio 214.77 against 200).
 The ECO's antenna round found it after its detailed route, inserted one diode, routed again and
 still found it, so the round stopped after its first round as written (rounds go on only while
-they lower the count). Not tried: a buffer beside such a pin, as the ECO already does for SRAM
-inputs. ``lock`` read N/A, since the clone lies outside the project's own folder; ``rebuilt``
+they lower the count). A scratch probe on a copy of ``eco/6_1_fill.odb`` swapped ``place24288``
+from ``sg13g2_buf_1`` to ``sg13g2_buf_2`` (input gate area 0.2132 against 0.1807 um2, which puts
+the ratio near 182), legalised it, destroyed and rerouted its nets (incremental global route,
+detailed route at 8 threads): OpenROAD's ``check_antennas`` then found no violation. The router's
+own violation count and the sign-off's checks were not read on that copy, and the ECO script does
+not do this yet. ``lock`` read N/A, since the clone lies outside the project's own folder; ``rebuilt``
 compared the views copied from this build's hand-off, so it shows only that they were copied.
 
 Final revision (``signoff run signoff/segfind_final.toml -j 8 --record``, output in
