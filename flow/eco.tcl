@@ -410,7 +410,7 @@ proc changed_nets { before } {
   return $nets
 }
 
-proc route_changes { before } {
+proc reroute { before } {
   set block [ord::get_db_block]
 
   set locked {}
@@ -466,8 +466,98 @@ proc route_changes { before } {
 
   set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
   detailed_route {*}$route_args
-  # Antenna rounds go on while they lower the count of violating nets: each costs a detailed route of
-  # about ten minutes, and on r06 the one net left after the flow's rounds stayed through three more.
+}
+
+# LOADS WITH A LARGER GATE
+# A net that the diode rounds leave over the limit gets a larger gate on its violating pin: the load
+# is swapped for the next size of the same cell (its name's last number), where that size exists and
+# is not barred. The ratio is the wire's area over the gate's, so a larger gate lowers it (run r22's
+# base: sg13g2_buf_1 to sg13g2_buf_2, input gate 0.1807 to 0.2132 um2, ratio about 215 to 182).
+proc antenna_load_iterms { report } {
+  set block [ord::get_db_block]
+  set iterms {}
+  set pin ""
+  set file [open $report]
+  while { [gets $file line] >= 0 } {
+    if { [regexp {^\s*Pin:\s+(\S+)\s+\((\S+)\)} $line -> pin master] } {
+      continue
+    }
+    if { $pin eq "" || ![string match "*VIOLATED*" $line] } {
+      continue
+    }
+    set slash [string last / $pin]
+    set inst_name [string range $pin 0 [expr { $slash - 1 }]]
+    set inst [$block findInst $inst_name]
+    if { $inst eq "NULL" } {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if { $inst eq "NULL" } {
+      utl::error FLW 64 "Antenna report names an unknown instance: $inst_name"
+    }
+    if { ![[$inst getMaster] isBlock] } {
+      set iterm [$inst findITerm [string range $pin [expr { $slash + 1 }] end]]
+      if { $iterm ne "NULL" && $iterm ni $iterms } {
+        lappend iterms $iterm
+      }
+    }
+    set pin ""
+  }
+  close $file
+  return $iterms
+}
+
+proc larger_master { master } {
+  if { ![regexp {^(.*_)([0-9]+)$} [$master getName] -> stem size] } {
+    return NULL
+  }
+  set barred [expr { [env_var_exists_and_non_empty DONT_USE_CELLS] ? $::env(DONT_USE_CELLS) : {} }]
+  foreach next {2 4 8 16} {
+    if { $next <= $size } {
+      continue
+    }
+    set name $stem$next
+    set candidate [[ord::get_db] findMaster $name]
+    if { $candidate eq "NULL" } {
+      continue
+    }
+    set allowed 1
+    foreach pattern $barred {
+      if { [string match $pattern $name] } {
+        set allowed 0
+      }
+    }
+    if { $allowed } {
+      return $candidate
+    }
+  }
+  return NULL
+}
+
+proc enlarge_antenna_loads { iterms } {
+  set count 0
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set larger [larger_master $master]
+    if { $larger eq "NULL" } {
+      utl::warn FLW 65 "[$inst getName] ([$master getName]): no larger size for its antenna pin"
+      continue
+    }
+    if { ![$inst swapMaster $larger] } {
+      utl::error FLW 66 "[$inst getName]: swapping [$master getName] for [$larger getName] failed"
+    }
+    utl::info FLW 67 "[$inst getName] [[$iterm getMTerm] getName]: [$master getName] swapped for [$larger getName]"
+    incr count
+  }
+  return $count
+}
+
+# ANTENNA ROUNDS
+# Diode rounds go on while they lower the count of violating nets: each costs a detailed route of
+# about ten minutes, and on r06 the one net left after the flow's rounds stayed through three more.
+# Nets left after them get larger loads, in rounds that also go on only while the count falls.
+proc antenna_rounds { } {
+  set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
   set violations [check_antennas]
   for { set round 1 } { $round <= 3 && $violations > 0 } { incr round } {
     repair_antennas
@@ -479,7 +569,29 @@ proc route_changes { before } {
     }
     set violations $left
   }
+  for { set round 1 } { $round <= 2 && $violations > 0 } { incr round } {
+    set report $::env(REPORTS_DIR)/eco_antennas_left_$round.log
+    check_antennas -report_file $report
+    set swap_before [placements]
+    global_route -start_incremental
+    if { [enlarge_antenna_loads [antenna_load_iterms $report]] == 0 } {
+      global_route -end_incremental
+      break
+    }
+    reroute $swap_before
+    set left [check_antennas]
+    utl::info FLW 68 "Larger-load round $round: $violations nets before, $left after"
+    if { $left >= $violations } {
+      break
+    }
+    set violations $left
+  }
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+}
+
+proc route_changes { before } {
+  reroute $before
+  antenna_rounds
 }
 
 route_changes $before
