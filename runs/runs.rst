@@ -471,3 +471,33 @@ its parasitics.
      - 0 (routing, drc, antenna pass)
      - 3,865.92 x 967.68
      - 1,301,700; SIGNOFF PASS (30 passed); own checks fail on utilization (7 bins)
+   * - r23 repeat of global route from r22's base ``4_cts.odb``, with and without the pin access drop
+     - ``af09f96``, the drop in a hook file given on the command line
+     - global route twice each, 4 threads, scratch
+     - -0.07 (stage end, all four runs)
+     - -0.09
+     - -0.02
+     - none
+     - not run
+     - 3,865.92 x 967.68
+     - without the drop FAIL (databases differ in 292 diodes' pin access pattern index); with it PASS
+   * - r23 global and detailed route again from r22's base ``4_cts.odb``
+     - ``4bb4a31``
+     - detailed route, 8 threads, scratch
+     - -0.07 at global route
+     - -0.09
+     - -0.02
+     - none
+     - same ``5_2_route.odb`` as r22 (md5 ``e5d5c922``)
+     - 3,865.92 x 967.68
+     - global route database equal to r22's once pin access data is dropped from both
+   * - r23e: base ECO round again on r22's routed base, with the larger-load antenna round
+     - ``4bb4a31``
+     - ECO round routed, signed off, 8 threads (sign-off at 3)
+     - +0.193 (sign-off; own extraction +0.193)
+     - 0
+     - +0.028 (fast, sign-off)
+     - none
+     - 0 (routing, drc, antenna pass)
+     - 3,865.92 x 967.68
+     - 1,281,090; SIGNOFF PASS (31 passed); r22fe signed off again beside it: SIGNOFF PASS (32 passed); own checks fail on utilization (4 bins)

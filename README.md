@@ -42,14 +42,15 @@ same clone (not committed; section Hand-off of the run record).
 ## Since the release: toward release 1.1
 
 Release 1.1 takes the design change that meets the sustained rate and closes in the same layouts what
-release 1.0 left open. Release 1.1 is not made yet. The latest layouts, run r22's from a fresh clone of
-`9326f05` (runs/r22_room_for_the_tree.rst), are those whose hand-off views are committed under views/:
-the final revision's ends `SIGNOFF PASS segfind-final: 30 passed` (setup +0.240 ns, hold +0.020 ns),
-the base's `SIGNOFF FAIL` on one net over the antenna limit (listed in `signoff/pending`), and our own
-utilization check fails on both with 4 and 7 dense bins. The run was not the release run: it was started as `make -j2 signoff`, whose hand-off
-calls then failed beside the ECO (since fixed), and its steps were finished by hand, without the
-`--release` runs. The earlier layouts of run r21 gave SIGNOFF PASS in both revisions and are
-superseded. What has landed on main since `48b38c1`:
+release 1.0 left open. Release 1.1 is not made yet. The latest layouts are run r22's, built from a
+fresh clone of `9326f05` (runs/r22_room_for_the_tree.rst), with the base's ECO round run again on
+r22's routed database in run r23 (runs/r23_antenna_and_global_route.rst). Their hand-off views are
+committed under views/. Signed off in the project's folder, the base ends `SIGNOFF PASS segfind: 31
+passed` (setup +0.193 ns, hold +0.028 ns) and the final revision `SIGNOFF PASS segfind-final: 32
+passed` (setup +0.240 ns, hold +0.020 ns). Our own utilization check fails on both, with 4 and 7
+dense bins. These were not release runs: r22 was started as `make -j2 signoff`, whose hand-off
+calls then failed beside the ECO (since fixed), its steps were finished by hand, and no `--release`
+run was made. The earlier layouts of run r21 are superseded. What has landed on main since `48b38c1`:
 
 - Specification and plan: rows 0 and 2 of a time-bin straddle also read the other bin through the
   bank's write port in a cycle in which it writes nothing (interface note, Both bins in one pass;
@@ -67,10 +68,13 @@ superseded. What has landed on main since `48b38c1`:
   section Mutant survivors.
 - Repeatability: `make repeat STAGE=...` runs a flow stage twice from one database and fails unless
   both write the same database. NUM_CORES is fixed at 8 unless given on the command line. At 8
-  threads the clock tree of the new netlist repeated byte for byte, and the global route did not:
-  its two databases have the same DEF, guides and markers, and differ in the pin access data that
-  the router's threaded pin-access step writes and in a one-bit field of about 431 records (runs
-  r19 and r20). Whether detailed routing differs from them was not run. This is open.
+  threads the clock tree repeated byte for byte (run r19). Global route did not: the repairs after
+  its first pin access number the pin access patterns of new cell classes in an order that changes
+  from run to run (292 antenna diodes in run r23). Its hook now drops all pin access data before the
+  database is written, since detailed routing computes it again, and `make repeat STAGE=grt` then
+  passes at 4 threads, where it failed without the drop. Detailed routing at 8 threads from a second
+  global route of run r22's base wrote the same database as r22, byte for byte
+  (runs/r23_antenna_and_global_route.rst).
 - `make signoff` builds each revision and goes on with the other when one fails, recording every step
   in `build/signoff-status`.
 - ECO: hold is repaired against extracted parasitics, and each round ends on its own extraction. On
@@ -150,6 +154,12 @@ superseded. What has landed on main since `48b38c1`:
 - `make -j2 signoff` ran each build's hand-off beside its ECO, since `make eco handoff` under `-j2`
   runs both goals at once; each build now calls them one after the other, and the sign-off steps
   test fails on the old Makefile.
+
+- Antennas in the ECO (run r23): a net that the diode rounds leave over the limit now gets the next
+  size of its violating load, since the ratio is the wire's area over the gate's. On r22's base the
+  round swapped `place24288` from `sg13g2_buf_1` to `sg13g2_buf_2` and the net passed; the `segfind:antenna`
+  row is gone from `signoff/pending`. The base's views were written again from that layout (Liberty
+  only: the area and a few arcs by some 0.03 ps).
 
 ![Routed layout of the base revision after the ECO, run r22e](runs/r22e_route.png)
 
