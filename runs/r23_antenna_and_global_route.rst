@@ -72,11 +72,18 @@ as from the stage's own.
        pin access dropped from both offline, both are ``26e4687a``, the same as the 4-thread runs
    * - detailed route at 8 threads from that scratch global route (without the drop)
      - ``5_2_route.odb`` md5 ``e5d5c922``, the same file as r22's own (1 h 13 min)
+   * - detailed route at 8 threads from that scratch global route with its pin access dropped, as
+       the hook now writes it
+     - ``5_2_route.odb`` md5 ``ec0bcf63``, another file than r22's (1 h 07 min); the dumps of both
+       (``scripts/odb_dump.tcl``: every instance, net, pin, wire and guide) are the same file
 
 So global route at 4 and 8 threads gives the same result once the pin access data is dropped, and
 detailed routing from two global-route databases that differed in it wrote the same database as
-r22. The step the release run repeats is therefore the same from the clock tree to the routed
-layout.
+r22. From the dropped database it routed the same wires, and the routed database differs from r22's
+in data that the dump does not read: the router adds the ports' access points to those already
+stored, so r22's routed database holds 844 for its 422 port pins and the new one 422 (12,867 and
+12,445 access points in all). The ECO round was not run from the new routed database, so a release
+build is expected to repeat r22's layouts by these results, and only its own run can show it.
 
 Sign-off
 --------
