@@ -67,6 +67,8 @@ as from the stage's own.
    * - the same with the drop
      - PASS: both ``26e4687a`` (1,415 and 1,307 s); dump, guides, SDC, metrics and reports equal to
        the runs without it
+   * - ``make repeat STAGE=grt`` at the flow's 8 threads with the committed hook (``fa16b18``)
+     - PASS: both ``26e4687a`` (801 and 1,010 s, the second beside an ECO run)
    * - global route at 8 threads from the same ``4_cts.odb`` (scratch), against r22's own
      - databases differ (``a7e1e730`` against ``5eb73642``), guides and metrics equal; with the
        pin access dropped from both offline, both are ``26e4687a``, the same as the 4-thread runs

@@ -72,7 +72,7 @@ run was made. The earlier layouts of run r21 are superseded. What has landed on 
   its first pin access number the pin access patterns of new cell classes in an order that changes
   from run to run (292 antenna diodes in run r23). Its hook now drops all pin access data before the
   database is written, since detailed routing computes it again, and `make repeat STAGE=grt` then
-  passes at 4 threads, where it failed without the drop. Detailed routing at 8 threads from a second
+  passes at 8 threads and at 4, where it failed without the drop. Detailed routing at 8 threads from a second
   global route of run r22's base wrote the same database as r22, byte for byte
   (runs/r23_antenna_and_global_route.rst).
 - `make signoff` builds each revision and goes on with the other when one fails, recording every step
