@@ -84,8 +84,13 @@ detailed routing from two global-route databases that differed in it wrote the s
 r22. From the dropped database it routed the same wires, and the routed database differs from r22's
 in data that the dump does not read: the router adds the ports' access points to those already
 stored, so r22's routed database holds 844 for its 422 port pins and the new one 422 (12,867 and
-12,445 access points in all). The ECO round was not run from the new routed database, so a release
-build is expected to repeat r22's layouts by these results, and only its own run can show it.
+12,445 access points in all). After the flow's fill step, the base's ECO round (the script of
+``4bb4a31``, 8 threads, the same sign-off extraction) was run from that routed database too. Its
+log equals this run's round line for line, apart from run times and paths, and its
+``6_1_fill.odb`` (md5 ``9fa64087`` against ``76da5109``) dumps to the same instances, nets, pins,
+wires and guides, with the same SDC. So a release build is expected to repeat r22's layouts and
+this run's base ECO, by these results; only its own run can show it, and its hand-off and
+extraction were not run here.
 
 Sign-off
 --------

@@ -480,7 +480,7 @@ its parasitics.
      - none
      - not run
      - 3,865.92 x 967.68
-     - without the drop FAIL (databases differ in 292 diodes' pin access pattern index); with it PASS
+     - without the drop FAIL (databases differ in 292 diodes' pin access pattern index); with it PASS; at 8 threads with the committed hook (``fa16b18``) PASS
    * - r23 global and detailed route again from r22's base ``4_cts.odb``
      - ``4bb4a31``
      - detailed route, 8 threads, scratch

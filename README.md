@@ -73,7 +73,9 @@ run was made. The earlier layouts of run r21 are superseded. What has landed on 
   from run to run (292 antenna diodes in run r23). Its hook now drops all pin access data before the
   database is written, since detailed routing computes it again, and `make repeat STAGE=grt` then
   passes at 8 threads and at 4, where it failed without the drop. Detailed routing at 8 threads from a second
-  global route of run r22's base wrote the same database as r22, byte for byte
+  global route of run r22's base wrote the same database as r22, byte for byte. From the global
+  route as the hook now writes it, detailed routing and the base's ECO round gave r22's wires and
+  run r23's ECO layout again, equal by a dump of every instance, net, pin, wire and guide
   (runs/r23_antenna_and_global_route.rst).
 - `make signoff` builds each revision and goes on with the other when one fails, recording every step
   in `build/signoff-status`.
