@@ -30,14 +30,15 @@ module fanout
   input  logic [LANES-1:0]      issue_ready,
   output logic [LANES-1:0]      issue_busy,
 
-  output logic                  seed_old,
+  output logic [1:0]            seed_old,     // one bit a queue
   output logic                  seed_stale,
   output logic                  seed_issued
 );
 
   // HEAD CLASSIFICATION
-  // Registered, so an old head popped in this cycle is masked in the next one. A released head needs
-  // no mask, because the read stage is busy in the cycle after a release.
+  // Taken from the heads as they stand, so that each queue can discard an old head in every cycle,
+  // as fast as a seed finder can fill it. A head of age 2048 or more is a crossing in the future,
+  // which no track can have, and is discarded with the old ones.
   logic [1:0]       head_release;
   logic [1:0]       head_old;
   logic [1:0][11:0] head_age;
@@ -45,22 +46,10 @@ module fanout
   always_comb begin
     for (int queue = 0; queue < 2; queue++) begin
       head_age[queue] = bx_now - head_word[queue][11:0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      head_release <= '0;
-      head_old <= '0;
-    end else begin
-      for (int queue = 0; queue < 2; queue++) begin
-        head_release[queue] <= bx_seen && head_valid[queue]
-                               && head_age[queue] >= 12'(cfg.release_delay)
-                               && head_age[queue] <= 12'(cfg.seed_max_age);
-        head_old[queue] <= bx_seen && head_valid[queue] && !pop[queue]
-                           && head_age[queue] > 12'(cfg.seed_max_age)
-                           && !head_age[queue][11];
-      end
+      head_release[queue] = bx_seen && head_valid[queue]
+                            && head_age[queue] >= 12'(cfg.release_delay)
+                            && head_age[queue] <= 12'(cfg.seed_max_age);
+      head_old[queue] = bx_seen && head_valid[queue] && head_age[queue] > 12'(cfg.seed_max_age);
     end
   end
 
@@ -70,28 +59,29 @@ module fanout
   logic             have_a;
   logic             have_b;
   logic             c1_valid;
-  logic [1:0]       takeable;
-  logic             prefer;                   // queue looked at first
+  logic [1:0]       releasable;
+  logic             prefer;                   // queue looked at first for a release
   logic             chosen;
   logic             start;
 
-  // A released seed is taken only when the read stage is free and some lane is enabled.
+  // A released seed is taken only when the read stage is free and some lane is enabled, one seed at a
+  // time. Old heads are popped in both queues in any cycle.
   assign read_free = !read_valid || (have_a && have_b && !c1_valid);
-  assign takeable = head_old | (head_release & {2{read_free && |lane_en}});
-  assign chosen = takeable[prefer] ? prefer : !prefer;
-  assign pop[0] = takeable[0] && !chosen;
-  assign pop[1] = takeable[1] && chosen;
-  assign start = |(pop & head_release);
+  assign releasable = head_release & {2{read_free && |lane_en}};
+  assign chosen = releasable[prefer] ? prefer : !prefer;
+  assign start = |releasable;
+  assign pop[0] = head_old[0] || (releasable[0] && !chosen);
+  assign pop[1] = head_old[1] || (releasable[1] && chosen);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       prefer <= 1'b0;
-      seed_old <= 1'b0;
+      seed_old <= '0;
     end else begin
-      if (|pop) begin
+      if (start) begin
         prefer <= !chosen;
       end
-      seed_old <= |(pop & head_old);
+      seed_old <= head_old;
     end
   end
 

@@ -23,6 +23,7 @@ module hit_writer (
   logic       scrub_done;
   logic       restart;
   logic       hit_write;
+  logic       scrub_step;
   logic       scrub_write;
 
   // The count stops at cell 120 and never passes it, which leaves bits [6:3] to detect the end.
@@ -30,7 +31,10 @@ module hit_writer (
   assign restart = bx_seen && (!started || (bx_period != period));
   assign hit_write = acc_valid && !sweep;
   assign scrub_next = restart ? 7'd0 : scrub_cell;
-  assign scrub_write = (restart || !scrub_done) && !sweep && !acc_valid;
+  // The scrub moves on in every cycle of the clear sweep as well: the sweep writes zero to every word,
+  // the slot in scrub included, so those cells need no write of their own.
+  assign scrub_step = (restart || !scrub_done) && (sweep || !acc_valid);
+  assign scrub_write = scrub_step && !sweep;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -42,7 +46,7 @@ module hit_writer (
       started <= bx_seen;
       period <= bx_period;
       scrub_miss <= restart && started && !scrub_done;
-      scrub_cell <= scrub_write ? scrub_next + 7'd1 : scrub_next;
+      scrub_cell <= scrub_step ? scrub_next + 7'd1 : scrub_next;
     end
   end
 

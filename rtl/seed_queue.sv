@@ -13,41 +13,50 @@ module seed_queue (
   // POINTERS
   logic [8:0]  write_ptr;                 // bit 8 counts laps
   logic [8:0]  read_ptr;                  // address of the oldest word held
+  logic [8:0]  fetch_ptr;                 // address of the next word to read
   logic        full;
-  logic        stored;
+  logic        unread;
   logic        write;
   logic        fetch;
-  logic        fetching;
+  logic        fetched;                   // DOUT holds a word that the head has not taken
   logic        consume;
+  logic        head_load;
   logic [31:0] read_data;
 
   assign full = (write_ptr[8] != read_ptr[8]) && (write_ptr[7:0] == read_ptr[7:0]);
-  assign stored = (write_ptr != read_ptr);
+  assign unread = (write_ptr != fetch_ptr);
   assign write = push && !full;
   assign consume = pop && head_valid;
 
-  // The head word stays in the SRAM until it is popped, so a full queue holds 256 words in all and
-  // the read never meets the write address at the same edge.
-  assign fetch = stored && !head_valid && !fetching;
+  // The head word and the word on DOUT stay in the SRAM until they are popped, so a full queue holds
+  // 256 words in all and the read never meets the write address at the same edge. The head takes
+  // DOUT whenever it is empty or popped, and the next word is read in the same cycle, so a head can
+  // be popped in every cycle. DOUT holds its word while no read is made.
+  assign head_load = !head_valid || consume;
+  assign fetch = unread && (!fetched || head_load);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_ptr <= '0;
       read_ptr <= '0;
-      fetching <= 1'b0;
+      fetch_ptr <= '0;
+      fetched <= 1'b0;
       head_valid <= 1'b0;
       dropped <= 1'b0;
     end else begin
       dropped <= push && full;
-      fetching <= fetch;
       if (write) begin
         write_ptr <= write_ptr + 9'd1;
       end
       if (consume) begin
         read_ptr <= read_ptr + 9'd1;
-        head_valid <= 1'b0;
-      end else if (fetching) begin
-        head_valid <= 1'b1;
+      end
+      if (fetch) begin
+        fetch_ptr <= fetch_ptr + 9'd1;
+      end
+      fetched <= fetch || (fetched && !head_load);
+      if (head_load) begin
+        head_valid <= fetched;
       end
     end
   end
@@ -59,15 +68,15 @@ module seed_queue (
     .a_addr  (write_ptr[7:0]),
     .a_data  (push_word),
     .b_read  (fetch),
-    .b_addr  (read_ptr[7:0]),
+    .b_addr  (fetch_ptr[7:0]),
     .b_data  (read_data)
   );
 
   // HEAD REGISTER
-  // DOUT holds the last word read, and no read is made while the head is valid, so the head
-  // register loads every cycle without an enable.
   always_ff @(posedge clk) begin
-    head_word <= read_data;
+    if (head_load) begin
+      head_word <= read_data;
+    end
   end
 
 endmodule

@@ -201,7 +201,7 @@ module segfind
   logic [LANES-1:0] issue_ready;
   logic [LANES-1:0] issue_busy;
   branch_t          issue_state;
-  logic             seed_old;
+  logic [1:0]       seed_old;
   logic             seed_stale;
   logic             seed_issued;
   logic [7:0]       fan_bank_grant;
@@ -393,7 +393,7 @@ module segfind
     events[EV_HIT_BAD_CELL*EVENT_BITS +: EVENT_BITS] = EVENT_BITS'(bad_cells[0]) + EVENT_BITS'(bad_cells[1]);
     events[EV_SEED_EXTRA*EVENT_BITS +: EVENT_BITS] = EVENT_BITS'(seed_extra[0]) + EVENT_BITS'(seed_extra[1]);
     events[EV_SEED_FULL*EVENT_BITS +: EVENT_BITS] = EVENT_BITS'(seed_dropped[0]) + EVENT_BITS'(seed_dropped[1]);
-    events[EV_SEED_OLD*EVENT_BITS +: EVENT_BITS] = EVENT_BITS'(seed_old);
+    events[EV_SEED_OLD*EVENT_BITS +: EVENT_BITS] = EVENT_BITS'(seed_old[0]) + EVENT_BITS'(seed_old[1]);
     events[EV_SEED_STALE*EVENT_BITS +: EVENT_BITS] = EVENT_BITS'(seed_stale);
     events[EV_BANK_REFUSED*EVENT_BITS +: EVENT_BITS] = EVENT_BITS'($countones(lane_refused));
     events[EV_BRANCH_CUT*EVENT_BITS +: EVENT_BITS] = EVENT_BITS'($countones(lane_cut));
