@@ -110,11 +110,15 @@ FUNC_SDC = $(CURDIR)/constraints/segfind_func.sdc
 SHIFT_SDC = $(CURDIR)/constraints/segfind_shift.sdc
 HANDOFF_RUN = $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl HANDOFF_DIR=$(CURDIR)/$(HANDOFF)
 
+# The slow and fast views are timed with the sign-off's extraction of the same layout at those corners.
+HANDOFF_PARASITICS = build/parasitics-handoff
+
 .PHONY: handoff
 handoff:
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	$(HANDOFF_RUN) HANDOFF_SDC=$(FUNC_SDC) CORNERS=slow RUN_LOG_NAME_STEM=handoff_slow
-	$(HANDOFF_RUN) HANDOFF_SDC=$(FUNC_SDC) CORNERS=fast RUN_LOG_NAME_STEM=handoff_fast
+	$(SIGNOFF) --only parasitics --out $(HANDOFF_PARASITICS)
+	$(HANDOFF_RUN) HANDOFF_SDC=$(FUNC_SDC) CORNERS=slow HANDOFF_SPEF_DIR=$(CURDIR)/$(HANDOFF_PARASITICS)/parasitics RUN_LOG_NAME_STEM=handoff_slow
+	$(HANDOFF_RUN) HANDOFF_SDC=$(FUNC_SDC) CORNERS=fast HANDOFF_SPEF_DIR=$(CURDIR)/$(HANDOFF_PARASITICS)/parasitics RUN_LOG_NAME_STEM=handoff_fast
 	$(HANDOFF_RUN) HANDOFF_SDC=$(FUNC_SDC) CORNERS= LIB_FILES="$(TYP_LIBS)" RUN_LOG_NAME_STEM=handoff_typ
 	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/segfind.gds
 	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/segfind.v
@@ -137,11 +141,14 @@ FINAL_HANDOFF = build/handoff-final
 FINAL_ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/segfind/final_eco
 FINAL_HANDOFF_RUN = $(FINAL_ORFS) FLOW_VARIANT=final_eco run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl HANDOFF_DIR=$(CURDIR)/$(FINAL_HANDOFF)
 
+FINAL_HANDOFF_PARASITICS = build/parasitics-final-handoff
+
 .PHONY: final-handoff
 final-handoff:
 	rm -rf $(FINAL_HANDOFF) && mkdir -p $(FINAL_HANDOFF)
-	$(FINAL_HANDOFF_RUN) HANDOFF_SDC=$(FUNC_SDC) CORNERS=slow RUN_LOG_NAME_STEM=handoff_slow
-	$(FINAL_HANDOFF_RUN) HANDOFF_SDC=$(FUNC_SDC) CORNERS=fast RUN_LOG_NAME_STEM=handoff_fast
+	$(FINAL_SIGNOFF) --only parasitics --out $(FINAL_HANDOFF_PARASITICS)
+	$(FINAL_HANDOFF_RUN) HANDOFF_SDC=$(FUNC_SDC) CORNERS=slow HANDOFF_SPEF_DIR=$(CURDIR)/$(FINAL_HANDOFF_PARASITICS)/parasitics RUN_LOG_NAME_STEM=handoff_slow
+	$(FINAL_HANDOFF_RUN) HANDOFF_SDC=$(FUNC_SDC) CORNERS=fast HANDOFF_SPEF_DIR=$(CURDIR)/$(FINAL_HANDOFF_PARASITICS)/parasitics RUN_LOG_NAME_STEM=handoff_fast
 	$(FINAL_HANDOFF_RUN) HANDOFF_SDC=$(FUNC_SDC) CORNERS= LIB_FILES="$(TYP_LIBS)" RUN_LOG_NAME_STEM=handoff_typ
 	cp $(FINAL_ECO_RESULTS)/6_final.gds $(FINAL_HANDOFF)/segfind.gds
 	cp $(FINAL_ECO_RESULTS)/6_final.v $(FINAL_HANDOFF)/segfind.v

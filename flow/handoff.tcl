@@ -38,7 +38,19 @@ if { [env_var_exists_and_non_empty HANDOFF_MODE] } {
   read_sdc $sdc_path
   file delete $sdc_path
 }
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# Each corner's view is timed with that corner's parasitics: the sign-off's extraction of the layout
+# at maximum RC for slow and minimum RC for fast (HANDOFF_SPEF_DIR), the flow's nominal extraction
+# for the typical view and the mode SDCs.
+set corner_spef [dict create slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef]
+if { [dict exists $corner_spef $view_corner] } {
+  set spef_path [file join $::env(HANDOFF_SPEF_DIR) [dict get $corner_spef $view_corner]]
+  if { ![file readable $spef_path] } {
+    utl::error FLW 70 "No $view_corner parasitics for the view: $spef_path"
+  }
+} else {
+  set spef_path $::env(RESULTS_DIR)/6_final.spef
+}
+log_cmd read_spef $spef_path
 set_propagated_clock [all_clocks]
 
 file mkdir $::env(HANDOFF_DIR)
