@@ -165,10 +165,10 @@ a reset, which is edge 1.
 * Registers return to their reset values and counters to 0. Gain tables keep their contents, because
   they are SRAM.
 * The fabric side sees the core reset through a two-stage synchronizer. An AHB access whose address
-  phase is sampled while core_rst_n is low, or in the first two fabric cycles after the first
-  fabric edge at which the reset is seen released, receives an ERROR response and has no effect.
-  From the fourth fabric cycle on, accesses complete normally. In the third the outcome is ERROR or
-  normal completion, never a partial one.
+  phase is sampled while core_rst_n is low, or at a fabric edge up to the second one after core
+  edge 3, receives an ERROR response and has no effect. From the fourth fabric edge after core
+  edge 3 on, accesses complete normally. At the third the outcome is ERROR or normal completion,
+  never a partial one.
 * A request that was already handed to the core when the core reset arrived is answered with
   ERROR, or completes normally if the core finished it before the reset. A register write answered
   with ERROR is undone by the reset anyway. A gain table write answered with ERROR may or may not
@@ -207,7 +207,8 @@ current crossing has bits [7:6] equal to ``p``, each bank writes zero to slot ``
 cells 0 to 119 in turn, one word in each cycle in which no hit is written to that bank. The scrub
 of a bank restarts at cell 0 whenever bits [7:6] of the current crossing change. If it has not
 reached cell 120 by then, SCRUB_MISS counts once for that bank. There is no scrub before the first
-strobe after a reset. The slot being scrubbed holds hits that are at least 128 crossings old.
+strobe after a reset. During the clear sweep the scrub moves on one cell in every cycle without a
+write of its own, because the sweep writes zero to every word. The slot being scrubbed holds hits that are at least 128 crossings old.
 
 Crossing number
 ---------------
@@ -275,10 +276,13 @@ The fan-out looks at the oldest seed of each queue. A seed of crossing ``X`` is
 
 * released when ``RELEASE_DELAY <= age(X) <= SEED_MAX_AGE``,
 * discarded and counted in SEED_OLD when ``SEED_MAX_AGE < age(X) < 2048``,
-* kept waiting otherwise, including before the first strobe after a reset.
+* discarded and counted in SEED_OLD when ``age(X) >= 2048``, a crossing in the future, which no
+  track can have because hits reach the block after their own crossing,
+* kept waiting otherwise, and before the first strobe after a reset.
 
-A waiting seed does not block the other queue. After a seed is taken from one queue the other
-queue is preferred next.
+Each queue can discard one seed in every cycle, both queues in the same cycle, so a queue never
+fills faster than its old seeds leave. A waiting seed does not block the other queue. One seed is
+released at a time, and after a release from one queue the other queue is preferred next.
 
 A released seed's two hits are read back from banks ``a`` and ``b`` at ``{cell, bin}``. The seed is
 discarded and counts in SEED_STALE unless both words have bit 17 set, their times ``ta`` and ``tb``
@@ -300,13 +304,16 @@ Each branch starts with:
 * ``x0 = xa - (xb - xa) * Z[a]``, the position at height 0
 * two hits used, residual sum 0, layers used ``{a, b}``, step 0, retry 0, and the pair index.
 
-The starting state takes VDRIFT alone in both revisions. The velocity offsets of the final revision
-act only in the lanes, because the slope that selects them is formed from ``ra`` and ``rb``.
+The starting state takes VDRIFT alone in both revisions. ``ra`` and ``rb`` take it in two
+consecutive core cycles, so a seed in the fan-out while VDRIFT is written can take the old value for
+``ra`` and the new one for ``rb``. The velocity offsets of the final revision act only in the lanes,
+because the slope that selects them is formed from ``ra`` and ``rb``.
 
 Seeds are counted in SEEDS_ISSUED once all four branches are in lanes. The fan-out issues only to
-lanes whose LANE_EN bit is set. If no lane is enabled, released seeds wait and age. Which enabled
-lane receives a branch is free. Results do not depend on it when every lane's gain table holds the
-same words.
+lanes whose LANE_EN bit is set. If no lane is enabled, the fan-out takes no seed from a queue, and
+the seeds there are discarded by age as above. A seed that it took before is issued when a lane is
+enabled again, however old. Which enabled lane receives a branch is free. Results do not depend on
+it when every lane's gain table holds the same words.
 
 Fit lanes
 ---------
@@ -620,9 +627,10 @@ segment that finds its lane's queue full is dropped and counts in RANK_FULL. The
 least one segment every two cycles.
 
 Segment ``A`` is better than ``B`` when it has more hits, or as many and a smaller residual sum, or
-the same in both and a smaller position, or the same in all three and a smaller slope. Two segments
-equal in all four give the same word. ``A`` and ``B`` are duplicates when their positions differ by
-at most DUP_POS and their slopes by at most DUP_SLOPE, both taken from the segment words.
+the same in both and a smaller position, or the same in all three and a smaller slope. The residual
+sum is the branch's 10-bit sum, and the position and the slope are those of the segment word. Two
+segments equal in all four give the same word. ``A`` and ``B`` are duplicates when their positions
+differ by at most DUP_POS and their slopes by at most DUP_SLOPE, both taken from the segment words.
 
 A segment of crossing ``X`` arriving when the current crossing is ``N``:
 
@@ -660,6 +668,8 @@ cycle between the start and the end of the transfer.
 
 Register map
 ~~~~~~~~~~~~
+
+Bits outside the fields listed read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -822,7 +832,8 @@ Register map
      - 256 words of lane k's gain table, k below LANES
 
 Counters (RC) are 16 bits wide and stop at 0xFFFF. Several events in one cycle add up. A write of
-any value clears a counter, and wins over an event in the same cycle.
+any value clears a counter, and wins over an event in the same cycle. A read does not clear a
+counter.
 
 A lane is idle when none of its 12 slots holds a branch and no branch is on its way to it from the
 fan-out. STATUS bits at or above LANES read 1. A gain table access is served only while the lane's
