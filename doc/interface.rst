@@ -3,7 +3,7 @@ Segment finder interface
 
 This note specifies what is seen at the ports and registers of ``segfind``, fully enough to write a
 reference model and a testbench from it. Every number that verification needs is given here once.
-The block plan (doc/plan.rst) derives the sizes and margins.
+The block plan derives the sizes and margins.
 
 Conventions
 -----------

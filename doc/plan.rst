@@ -8,7 +8,7 @@ two fit lanes, and sends the best two segments of every bunch crossing to the li
 32-bit AHB-Lite slave on the slow-control fabric holds the configuration, the gain tables and the
 counters. The block is flat, about 50,000 logic cells and 12 SRAM macros in IHP SG13G2, in a 4:1 strip
 between the TDC collector (south) and the link block (north). What is seen at the ports and
-registers is specified in the segment finder interface note (doc/interface.rst).
+registers is specified in the segment finder interface note.
 
 Data flow
 ---------
@@ -120,7 +120,7 @@ Throughput
 
 A seed is four branches of up to six steps, at most 24 updates. Each lane retires one update a
 cycle. The lane count was set after the first synthesis to the one of 2, 3 or 4 whose cell count
-came nearest the 31,000 of the requirements, which is two (runs/r01_synthesis.rst). Two lanes finish
+came nearest the 31,000 of the requirements, which is two (run record "Run 01: first synthesis and the lane count"). Two lanes finish
 a seed every 12 cycles with no bank conflicts, 12,000 cycles for 1,000 seeds. Three lanes would give
 eight and four lanes six. Passes that are refused by a bank conflict, and the extra reads at a cell
 or time-bin edge, come on top, and the steps of branches that are cut or end early are saved.
