@@ -63,7 +63,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2 +lanes=2",
       "+test=registers",
-      "+test=arbitration",
+      "+test=arbitration,overload",
       "+test=fit,both_bins,other_bin_write,finish_order",
       "+test=ranking",
       "+test=wrap",

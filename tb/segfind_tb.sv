@@ -3993,6 +3993,185 @@ module segfind_tb;
       set_register(REG_LANE_EN, lane_mask);
       restore_registers();
     endtask
+
+    // OVERLOAD, FUTURE SEEDS AND SCRUB AFTER RESET
+    typedef struct {
+      int     issued;
+      int     old;
+      int     full;
+      int     stale;
+      int     refused;
+      longint start_edge;                      // core edges around the SEEDS_ISSUED read
+      longint end_edge;
+    } seed_tally_t;
+
+    bit stream_on    = 0;
+    int stream_pairs = 0;
+
+    task seed_tally(output seed_tally_t tally);
+      read_counter(C_SEEDS_ISSUED, tally.issued);
+      tally.start_edge = ahb_start_core;
+      tally.end_edge   = ahb_end_core;
+      read_counter(C_SEED_OLD, tally.old);
+      read_counter(C_SEED_FULL, tally.full);
+      read_counter(C_SEED_STALE, tally.stale);
+      read_counter(C_BANK_REFUSED, tally.refused);
+    endtask
+
+    function hit_word_t layer_pair(int superlayer, int cell_index, int time_a, int time_b);
+      hit_word_t word = '0;
+      int        a    = 4 * superlayer;
+      word.valid[a]     = 1;
+      word.valid[a + 1] = 1;
+      word.cells[a]     = 7'(cell_index);
+      word.cells[a + 1] = 7'(cell_index);
+      word.tm[a]        = 17'(time_a);
+      word.tm[a + 1]    = 17'(time_b);
+      return word;
+    endfunction
+
+    // A word is sampled two edges after it is made, so it always follows the strobe of the crossing that it
+    // reads, whichever negedge process runs first.
+    task schedule_pair(input hit_word_t word);
+      scheduled_hits[core_edge + 2] = word;
+      note_writes(word);
+      stream_pairs++;
+    endtask
+
+    // lone pairs in layers 0 and 1, count of them in every 30 cycles
+    task pair_stream(input int count, input int fine_a, input int fine_b);
+      int cell_index = 0;
+      for (int cycle = 0; stream_on && !finished; cycle++) begin
+        @(negedge core_clk);
+        if (cycle * count % 30 < count) begin
+          schedule_pair(layer_pair(0, cell_index, 32 * crossing_now + fine_a, 32 * crossing_now + fine_b));
+          cell_index = (cell_index + 7) % 120;
+        end
+      end
+    endtask
+
+    // A pair every second cycle, each a seed of crossing N - 4 in superlayer 0's queue. Two lanes retire two
+    // passes a cycle. A branch of these pairs ends after its fifth step, and with the rows that near and
+    // straddling steps add the model counts at most 6.25 passes a branch, 25 a seed, so the lanes can take
+    // 240 seeds in 3,000 cycles. The bound of 220 leaves about 8% for refused reads and for slots that the
+    // fan-out fills late. It rests on the model's count, which is checked for that reason.
+    //
+    // The queue holds only seeds up to SEED_MAX_AGE (about 190 at 1.5 seeds a crossing), so SEED_FULL stays
+    // 0. The last seed of the stream is old 124 crossings after it, so tracks 150 crossings later meet an
+    // empty queue. They have no pair in layers 4 to 7, so their only seeds are in the loaded queue.
+    // SEED_STALE is counted with the other outcomes, because a pair's layer-1 hit can lie in the next time
+    // bin, whose slot the scrub may be clearing.
+    task test_overload();
+      seed_tally_t origin, start, stop, ending;
+      int          start_pairs, stop_pairs, issued, old, full, window, rows, branches, offered, tracks = 0;
+      longint      jump_edge;
+      pass_count_t rows_start;
+      real         passes_per_branch;
+      track        t;
+      hit_word_t   word;
+
+      start_strobes(3, 0);
+      start_up(1);
+      set_register(REG_SEED_MAX_AGE, 127);
+      set_register(REG_SEND_DELAY, 127);
+      wait_crossing(crossing_now + 2);
+      seed_tally(origin);
+
+      // stream
+      phase = "overload stream";
+      stream_pairs = 0;
+      stream_on    = 1;
+      fork
+        pair_stream(15, 2, 252);
+      join_none
+      wait_core(1200);
+      rows_start  = model.passes;
+      branches    = 4 * model.seeds_issued;
+      start_pairs = stream_pairs;
+      seed_tally(start);
+      wait (core_edge >= start.end_edge + 3000);
+      seed_tally(stop);
+      stop_pairs = stream_pairs;
+      stream_on  = 0;
+      rows     = model.passes.steps + model.passes.row1 + model.passes.row2 + model.passes.row3 -
+                 rows_start.steps - rows_start.row1 - rows_start.row2 - rows_start.row3;
+      branches = 4 * model.seeds_issued - branches;
+      passes_per_branch = real'(rows) / branches;
+      issued = stop.issued - start.issued;
+      old    = stop.old - start.old;
+      full   = stop.full - origin.full;
+      window = stop.end_edge - start.start_edge;
+      note($sformatf("case overload: %0d pairs in %0d cycles, SEEDS_ISSUED +%0d, SEED_OLD +%0d, SEED_FULL +%0d, %s",
+                     stop_pairs - start_pairs, window, issued, old, stop.full - start.full,
+                     $sformatf("BANK_REFUSED +%0d, model %0.3f passes a branch", stop.refused - start.refused,
+                               passes_per_branch)));
+      if (passes_per_branch > 6.25)
+        fail($sformatf("bench geometry, overload: the model's branches take %0.3f passes", passes_per_branch));
+      if (issued < 220)
+        fail($sformatf("overload: %0d seeds issued in %0d cycles, two lanes take at least 220", issued, window));
+      if (4 * old <= window)
+        fail($sformatf("overload: SEED_OLD +%0d in %0d cycles, not above one discard every four cycles", old, window));
+      if (full != 0) fail($sformatf("overload: SEED_FULL +%0d, the queue holds only seeds up to SEED_MAX_AGE", full));
+
+      // tracks after the stream
+      phase = "tracks after overload";
+      wait_crossing(crossing_now + 150);
+      read_counter(C_SEEDS_ISSUED, issued);
+      repeat (4) begin
+        t = single_seed_track(crossing_now);
+        if (t == null) fail("bench geometry: no free cells for a track after the overload");
+        push_track(t);
+        tracks++;
+        wait_crossing(crossing_now + 10);
+      end
+      settle("tracks after overload");
+      seed_tally(ending);
+      if (ending.issued - issued != tracks)
+        fail($sformatf("tracks after overload: SEEDS_ISSUED +%0d for %0d seeds", ending.issued - issued, tracks));
+      offered = stream_pairs + tracks;
+      note($sformatf("case overload then %0d tracks: %0d seeds offered, issued %0d, SEED_OLD %0d, SEED_FULL %0d, %s",
+                     tracks, offered, ending.issued - origin.issued, ending.old - origin.old, ending.full - origin.full,
+                     $sformatf("SEED_STALE %0d", ending.stale - origin.stale)));
+      if (ending.issued + ending.old + ending.full + ending.stale - origin.issued - origin.old - origin.full -
+          origin.stale != offered)
+        fail($sformatf("overload: %0d seeds offered, but issued, SEED_OLD, SEED_FULL and SEED_STALE add up to %0d", offered,
+                       ending.issued + ending.old + ending.full + ending.stale - origin.issued - origin.old - origin.full -
+                       origin.stale));
+
+      // Both queues filled while the crossing stands still, then made old at once by a jump of bx_id.
+      phase = "old queues";
+      strobe_spacing = 0;
+      wait_core(6);
+      seed_tally(origin);
+      stream_pairs = 0;
+      for (int k = 0; k < 300; k++) begin
+        @(negedge core_clk);
+        word = layer_pair(0, 7 * k % 120, 32 * crossing_now + 2, 32 * crossing_now + 252) |
+               layer_pair(1, 7 * k % 120, 32 * crossing_now + 2, 32 * crossing_now + 252);
+        schedule_pair(word);
+      end
+      wait_core(8);
+      seed_tally(start);
+      if (start.full - origin.full != 88)
+        fail($sformatf("old queues: SEED_FULL +%0d for 300 seeds into each queue of 256", start.full - origin.full));
+      order_strobe(crossing_now + 200);
+      jump_edge = core_edge;
+      wait (core_edge >= jump_edge + 300);
+      read_counter(C_SEED_OLD, old);
+      old -= start.old;
+      note($sformatf("case old queues: SEED_OLD +%0d of 512 within %0d cycles of the jump", old, ahb_end_core - jump_edge));
+      if (old != 512)
+        fail($sformatf("old queues: SEED_OLD +%0d within %0d cycles, both queues discard one seed a cycle", old,
+                       ahb_end_core - jump_edge));
+      start_strobes(3, crossing_now + 1);
+      wait_crossing(crossing_now + 4);
+      seed_tally(ending);
+      if (ending.issued != origin.issued || ending.old - origin.old != 512 || ending.full - origin.full != 88)
+        fail($sformatf("old queues: issued +%0d, SEED_OLD +%0d, SEED_FULL +%0d for 600 seeds", ending.issued - origin.issued,
+                       ending.old - origin.old, ending.full - origin.full));
+      restore_registers();
+    endtask
+
   endclass
 
   // MAIN
@@ -4035,6 +4214,7 @@ module segfind_tb;
         "ranking":      runner.test_ranking();
         "ranking_drops": runner.test_ranking_drops();
         "wrap":         runner.test_wrap();
+        "overload":     runner.test_overload();
         "core_reset":   runner.test_core_reset();
         "fabric_reset": runner.test_fabric_reset();
         "both_resets":  runner.test_both_resets();
