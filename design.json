@@ -65,7 +65,7 @@
       "+test=registers",
       "+test=arbitration,overload",
       "+test=fit,both_bins,other_bin_write,finish_order",
-      "+test=ranking",
+      "+test=ranking,future_seed",
       "+test=wrap",
       "+test=core_reset,both_bins_reset +seed=3",
       "+test=fabric_reset +seed=4",

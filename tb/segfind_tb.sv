@@ -4172,6 +4172,124 @@ module segfind_tb;
       restore_registers();
     endtask
 
+    // TRACKS NEXT TO A FUTURE SEED
+    function track four_layer_track(int crossing);
+      for (int attempt = 0; attempt < 200; attempt++) begin
+        track t = line_track(crossing, $urandom_range(3 * 256, 116 * 256), int'($urandom_range(0, 8)) - 4, 8'h0f);
+        if (in_chamber(t) && cells_free(t, crossing_now) && seeds_at_crossing(t, 0)) return t;
+      end
+      fail("bench geometry: no free cells for a track");
+      return null;
+    endfunction
+
+    // The send of one seed alone, from the model's fit on the banks as they stand. The reference model's own
+    // queue is not used, so the words do not rest on its rule for the odd seed.
+    function bit [81:0] lone_send(track t);
+      segfind_model scratch = new;
+      int           tag     = t.crossing & 'hfff;
+      scratch.drift_max   = model.drift_max;
+      scratch.vdrift      = model.vdrift;
+      scratch.res_cut     = model.res_cut;
+      scratch.min_hits    = model.min_hits;
+      scratch.cell_margin = model.cell_margin;
+      scratch.dup_pos     = model.dup_pos;
+      scratch.dup_slope   = model.dup_slope;
+      scratch.gain        = model.gain;
+      scratch.bank        = model.bank;
+      scratch.release_seed(0, seed_word(0, t.cells[0], t.tm[0], t.cells[1], t.tm[1]));
+      scratch.send(12'(tag));
+      return {scratch.sent_valid[tag], scratch.sent_data[tag]};
+    endfunction
+
+    // Ten tracks 20 crossings apart from crossing first on. Each send is captured at the port and compared
+    // with the track's own fit.
+    task ten_tracks(input int first, input string what);
+      track      tracks[10];
+      bit [81:0] wanted[10];
+      int        pushed = 0, fitted = 0, judged = 0, issued_before, issued, old_before, old;
+
+      read_counter(C_SEEDS_ISSUED, issued_before);
+      read_counter(C_SEED_OLD, old_before);
+      if (crossing_now >= first) fail($sformatf("bench timing, %s: crossing %0d already strobed", what, first));
+      while (judged < 10 && !finished) begin
+        next_strobe();
+        if (fitted < pushed) begin
+          wanted[fitted] = lone_send(tracks[fitted]);
+          if (wanted[fitted][80] !== 1'b1) fail($sformatf("bench geometry, %s: track %0d sends nothing", what, fitted));
+          fitted++;
+        end
+        if (pushed < 10 && crossing_now >= first + 20 * pushed) begin
+          tracks[pushed] = four_layer_track(crossing_now);
+          push_track(tracks[pushed]);
+          if (pushed == judged) capture_tag = tracks[pushed].crossing & 'hfff;
+          pushed++;
+        end
+        if (judged < pushed && crossing_now >= tracks[judged].crossing + (model.send_delay & 'h7f) + 2) begin
+          if (capture_edge >= 0) fail($sformatf("bench timing, %s: send of track %0d not captured", what, judged));
+          if (captured !== wanted[judged])
+            fail($sformatf("%s: track %0d of crossing %0d sends valid %b words %h %h, its fit alone gives valid %b %s",
+                           what, judged, tracks[judged].crossing, captured[81:80], captured[79:40], captured[39:0],
+                           wanted[judged][81:80], $sformatf("words %h %h", wanted[judged][79:40], wanted[judged][39:0])));
+          judged++;
+          capture_tag = judged < pushed ? tracks[judged].crossing & 'hfff : -1;
+        end
+      end
+      capture_tag = -1;
+      wait_lanes_idle();
+      read_counter(C_SEEDS_ISSUED, issued);
+      read_counter(C_SEED_OLD, old);
+      note($sformatf("case %s: SEEDS_ISSUED +%0d and SEED_OLD +%0d by crossing %0d, %0d crossings after the first track",
+                     what, issued - issued_before, old - old_before, crossing_now, crossing_now - first));
+      if (issued - issued_before != 10) fail($sformatf("%s: %0d of the ten seeds issued", what, issued - issued_before));
+      if (old - old_before != 0) fail($sformatf("%s: SEED_OLD +%0d during the tracks", what, old - old_before));
+    endtask
+
+    task future_registers();
+      set_register(REG_SEED_MAX_AGE, 127);
+      set_register(REG_SEND_DELAY, 127);
+      set_register(REG_MIN_HITS, 0);
+    endtask
+
+    task test_future_seed();
+      int crossing, old;
+
+      // A: a pair whose seed lies 1496 crossings ahead
+      start_strobes(3, 0);
+      start_up(1);
+      future_registers();
+      phase = "future seed";
+      wait_crossing(crossing_now + 2);
+      crossing = crossing_now;
+      push_word(layer_pair(0, 60, 32 * (crossing + 1500) + 4, 32 * (crossing + 1500) + 254));
+      wait_crossing(crossing + 2);
+      read_counter(C_SEED_OLD, old);
+      note($sformatf("case future seed: SEED_OLD %0d after the pair of crossing %0d", old, crossing + 1500));
+      if (old != 1) fail($sformatf("future seed: SEED_OLD %0d, the seed of a future crossing is discarded", old));
+      ten_tracks(crossing_now + 30, "future_seed");
+
+      // B: a queued seed that a jump of bx_id by 500 back puts in the future
+      next_test();
+      start_strobes(3, 1000);
+      start_up(0);
+      wait_core_edge_index(SWEEP_END + 8);
+      future_registers();
+      phase = "jump back";
+      wait_crossing(crossing_now + 2);
+      crossing = crossing_now;
+      push_word(layer_pair(0, 60, 32 * crossing + 120, 32 * crossing + 370));
+      if (seed_crossing(32 * crossing + 120, 32 * crossing + 370) != (crossing & 'hfff))
+        fail("bench geometry: the jump-back pair is not of its own crossing");
+      wait_crossing(crossing + 9);
+      next_crossing -= 500;
+      repeat (3) next_strobe();
+      read_counter(C_SEED_OLD, old);
+      note($sformatf("case jump back: SEED_OLD %0d after bx_id went from %0d to %0d", old, (crossing + 9) & 'hfff,
+                     (crossing - 490) & 'hfff));
+      if (old != 1) fail($sformatf("jump back: SEED_OLD %0d, the queued seed is now of a future crossing", old));
+      ten_tracks(crossing_now + 30, "jump_back");
+      restore_registers();
+    endtask
+
   endclass
 
   // MAIN
@@ -4215,6 +4333,7 @@ module segfind_tb;
         "ranking_drops": runner.test_ranking_drops();
         "wrap":         runner.test_wrap();
         "overload":     runner.test_overload();
+        "future_seed":  runner.test_future_seed();
         "core_reset":   runner.test_core_reset();
         "fabric_reset": runner.test_fabric_reset();
         "both_resets":  runner.test_both_resets();
