@@ -62,7 +62,7 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2 +lanes=2",
-      "+test=registers",
+      "+test=registers,scrub_reset",
       "+test=arbitration,overload",
       "+test=fit,both_bins,other_bin_write,finish_order",
       "+test=ranking,future_seed",

@@ -67,7 +67,7 @@
       "+test=velocity_resets +revision=final +seed=7",
       "+test=random +seed=1 +revision=final",
       "+test=random +seed=2 +lanes=2 +revision=final",
-      "+test=registers,arbitration,overload +revision=final",
+      "+test=registers,arbitration,overload,scrub_reset +revision=final",
       "+test=fit,ranking,bank_conflict,both_bins,other_bin_write,neighbour_write,finish_order +revision=final",
       "+test=core_reset,both_bins_reset +seed=3 +revision=final",
       "+test=fabric_reset,future_seed +seed=4 +revision=final"

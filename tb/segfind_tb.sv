@@ -4290,6 +4290,42 @@ module segfind_tb;
       restore_registers();
     endtask
 
+    // SCRUB AFTER A CORE RESET
+    // A core reset with no hit and no register write, then strobes from edge 3 with bx_id counting up from
+    // first, every third cycle.
+    task scrub_start(input int first);
+      strobe_spacing = 0;
+      core_reset(24);
+      wait_core_edge_index(2);
+      start_strobes(3, first);
+    endtask
+
+    // From 1984, bits [7:6] of the crossing change at edges 195, 387 and 579, and each period's scrub
+    // runs through the clear sweep. From 2040 the first period ends at edge 27, after 24 cycles and 24
+    // cells, so every bank counts it once. The periods after it have 192 cycles.
+    task test_scrub_reset();
+      int misses;
+
+      phase = "scrub after reset";
+      scrub_start(1984);
+      wait_core_edge_index(700);
+      read_counter(C_SCRUB_MISS, misses);
+      note($sformatf("case scrub after reset from crossing 1984: SCRUB_MISS %0d at edge %0d", misses, release_edges));
+      if (misses != 0) fail($sformatf("scrub after reset: SCRUB_MISS %0d read from edge 700, no period ended early", misses));
+      wait_core_edge_index(1400);
+      expect_counter(C_SCRUB_MISS, 0, "scrub after reset, edge 1400");
+
+      phase = "short first period";
+      scrub_start(2040);
+      wait_core_edge_index(700);
+      read_counter(C_SCRUB_MISS, misses);
+      note($sformatf("case scrub with a first period of 24 cycles: SCRUB_MISS %0d at edge %0d", misses, release_edges));
+      if (misses != 8) fail($sformatf("short first period: SCRUB_MISS %0d, expected 8, one for each bank", misses));
+      wait_core_edge_index(1400);
+      expect_counter(C_SCRUB_MISS, 8, "short first period, edge 1400");
+      strobe_spacing = 0;
+    endtask
+
   endclass
 
   // MAIN
@@ -4334,6 +4370,7 @@ module segfind_tb;
         "wrap":         runner.test_wrap();
         "overload":     runner.test_overload();
         "future_seed":  runner.test_future_seed();
+        "scrub_reset":  runner.test_scrub_reset();
         "core_reset":   runner.test_core_reset();
         "fabric_reset": runner.test_fabric_reset();
         "both_resets":  runner.test_both_resets();
