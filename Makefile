@@ -185,6 +185,29 @@ check-scan:
 check-floorplan:
 	ODB=$(RESULTS)/3_place.odb $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
+# FOUR-LANE BENCH
+# The sign-off's bench may not override parameters, so this builds the bench on a copy of the top with
+# LANES at 4 and runs overload_lanes4 on it. LANES4_RTL takes the RTL from another folder. The kit's
+# models of the three macros and of the clock-gate cell stand in for the sign-off's.
+LANES4 = build/lanes4
+LANES4_RTL ?= rtl
+KIT_MODELS = $(foreach model,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+	RM_IHPSG13_2P_core_behavioral_bm_bist_ideal RM_IHPSG13_1P_core_behavioral_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(model).v) \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+LANES4_FILES = $(patsubst rtl/%,$(LANES4_RTL)/%,$(filter-out rtl/segfind.sv,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')))
+
+.PHONY: bench-lanes4
+bench-lanes4:
+	mkdir -p $(LANES4)
+	sed 's/parameter int LANES = 2$$/parameter int LANES = 4/' $(LANES4_RTL)/segfind.sv > $(LANES4)/segfind.sv
+	grep -q 'parameter int LANES = 4$$' $(LANES4)/segfind.sv
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module segfind_tb \
+	    --Mdir $(LANES4)/obj -o bench $(KIT_MODELS) $(LANES4_FILES) $(LANES4)/segfind.sv model/segfind_model.sv tb/segfind_tb.sv \
+	    > $(LANES4)/build.log 2>&1 || (tail -n 20 $(LANES4)/build.log; false)
+	$(LANES4)/obj/bench +test=overload_lanes4 > $(LANES4)/run.log 2>&1 || true
+	grep 'case\|FIGURE\|FAIL\|BENCH' $(LANES4)/run.log
+	grep -qx 'BENCH PASS' $(LANES4)/run.log && ! grep -q 'BENCH FAIL' $(LANES4)/run.log
+
 # REPEAT CHECK
 # make repeat STAGE=cts (or place, grt, route) runs the stage twice from the saved database before
 # it, each run in a work area of its own under REPEAT_HOME, and fails unless both write the same

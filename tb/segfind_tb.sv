@@ -4326,6 +4326,54 @@ module segfind_tb;
       strobe_spacing = 0;
     endtask
 
+    // FOUR LANES
+    // Lone pairs with DRIFT_MAX 0 and CELL_MARGIN 0 never straddle a bin or read a neighbour, and MIN_HITS 0
+    // keeps every branch to its sixth step, so a seed is 24 passes and four lanes take one each 6 cycles.
+    // The pairs come at 7 every 30 cycles, 40% above that. SEND_DELAY 16 is below RELEASE_DELAY, so every
+    // segment is late and nothing is sent, by the reference model either, which fits every seed.
+    task test_overload_lanes4();
+      seed_tally_t start, stop;
+      longint      window;
+      int          issued;
+      real         figure, tolerance;
+
+      start_strobes(3, 0);
+      start_up(0);
+      if (lane_count != 4) fail($sformatf("overload_lanes4 needs a build with LANES 4, CONFIG reads %0d", lane_count));
+      write_gains(1);
+      wait_core_edge_index(SWEEP_END + 8);
+      set_register(REG_DRIFT_MAX, 0);
+      set_register(REG_CELL_MARGIN, 0);
+      set_register(REG_MIN_HITS, 0);
+      set_register(REG_RES_CUT, 1023);
+      set_register(REG_SEND_DELAY, 16);
+
+      phase = "four lanes";
+      stream_on = 1;
+      fork
+        pair_stream(7, 8, 8);
+      join_none
+      wait_core(1500);
+      seed_tally(start);
+      wait (core_edge >= start.end_edge + 6000);
+      seed_tally(stop);
+      stream_on = 0;
+
+      // The counter is sampled somewhere inside each read, and a seed counts once its fourth branch is in a
+      // lane, so each end of the window is known to half a read and one seed.
+      issued    = stop.issued - start.issued;
+      window    = (stop.start_edge + stop.end_edge - start.start_edge - start.end_edge) / 2;
+      figure    = real'(window) / issued;
+      tolerance = (real'(stop.end_edge - stop.start_edge + start.end_edge - start.start_edge) / 2 + 2 * 6.0) / issued;
+      note($sformatf("case four lanes: SEEDS_ISSUED +%0d, SEED_OLD +%0d, SEED_FULL +%0d, BANK_REFUSED +%0d in %0d %s",
+                     issued, stop.old - start.old, stop.full - start.full, stop.refused - start.refused, window,
+                     $sformatf("cycles, tolerance %0.3f cycles a seed", tolerance)));
+      $display("FIGURE cycles_per_seed_lanes4 %0.3f", figure);
+      if (figure > 6.0 + tolerance)
+        fail($sformatf("four lanes: %0.3f cycles a seed, the plan's rate is 6.0 (window tolerance %0.3f)", figure, tolerance));
+      wait_queue_empty();
+      restore_registers();
+    endtask
   endclass
 
   // MAIN
@@ -4371,6 +4419,7 @@ module segfind_tb;
         "overload":     runner.test_overload();
         "future_seed":  runner.test_future_seed();
         "scrub_reset":  runner.test_scrub_reset();
+        "overload_lanes4": runner.test_overload_lanes4();
         "core_reset":   runner.test_core_reset();
         "fabric_reset": runner.test_fabric_reset();
         "both_resets":  runner.test_both_resets();
