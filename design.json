@@ -62,10 +62,10 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2 +lanes=2",
-      "+test=registers",
-      "+test=arbitration",
+      "+test=registers,scrub_reset",
+      "+test=arbitration,overload",
       "+test=fit,both_bins,other_bin_write,finish_order",
-      "+test=ranking",
+      "+test=ranking,future_seed",
       "+test=wrap",
       "+test=core_reset,both_bins_reset +seed=3",
       "+test=fabric_reset +seed=4",

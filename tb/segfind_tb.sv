@@ -3993,6 +3993,387 @@ module segfind_tb;
       set_register(REG_LANE_EN, lane_mask);
       restore_registers();
     endtask
+
+    // OVERLOAD, FUTURE SEEDS AND SCRUB AFTER RESET
+    typedef struct {
+      int     issued;
+      int     old;
+      int     full;
+      int     stale;
+      int     refused;
+      longint start_edge;                      // core edges around the SEEDS_ISSUED read
+      longint end_edge;
+    } seed_tally_t;
+
+    bit stream_on    = 0;
+    int stream_pairs = 0;
+
+    task seed_tally(output seed_tally_t tally);
+      read_counter(C_SEEDS_ISSUED, tally.issued);
+      tally.start_edge = ahb_start_core;
+      tally.end_edge   = ahb_end_core;
+      read_counter(C_SEED_OLD, tally.old);
+      read_counter(C_SEED_FULL, tally.full);
+      read_counter(C_SEED_STALE, tally.stale);
+      read_counter(C_BANK_REFUSED, tally.refused);
+    endtask
+
+    function hit_word_t layer_pair(int superlayer, int cell_index, int time_a, int time_b);
+      hit_word_t word = '0;
+      int        a    = 4 * superlayer;
+      word.valid[a]     = 1;
+      word.valid[a + 1] = 1;
+      word.cells[a]     = 7'(cell_index);
+      word.cells[a + 1] = 7'(cell_index);
+      word.tm[a]        = 17'(time_a);
+      word.tm[a + 1]    = 17'(time_b);
+      return word;
+    endfunction
+
+    // A word is sampled two edges after it is made, so it always follows the strobe of the crossing that it
+    // reads, whichever negedge process runs first.
+    task schedule_pair(input hit_word_t word);
+      scheduled_hits[core_edge + 2] = word;
+      note_writes(word);
+      stream_pairs++;
+    endtask
+
+    // lone pairs in layers 0 and 1, count of them in every 30 cycles
+    task pair_stream(input int count, input int fine_a, input int fine_b);
+      int cell_index = 0;
+      for (int cycle = 0; stream_on && !finished; cycle++) begin
+        @(negedge core_clk);
+        if (cycle * count % 30 < count) begin
+          schedule_pair(layer_pair(0, cell_index, 32 * crossing_now + fine_a, 32 * crossing_now + fine_b));
+          cell_index = (cell_index + 7) % 120;
+        end
+      end
+    endtask
+
+    // A pair every second cycle, each a seed of crossing N - 4 in superlayer 0's queue. Two lanes retire two
+    // passes a cycle. A branch of these pairs ends after its fifth step, and with the rows that near and
+    // straddling steps add the model counts at most 6.25 passes a branch, 25 a seed, so the lanes can take
+    // 240 seeds in 3,000 cycles. The bound of 220 leaves about 8% for refused reads and for slots that the
+    // fan-out fills late. It rests on the model's count, which is checked for that reason.
+    //
+    // The queue holds only seeds up to SEED_MAX_AGE (about 190 at 1.5 seeds a crossing), so SEED_FULL stays
+    // 0. The last seed of the stream is old 124 crossings after it, so tracks 150 crossings later meet an
+    // empty queue. They have no pair in layers 4 to 7, so their only seeds are in the loaded queue.
+    // SEED_STALE is counted with the other outcomes, because a pair's layer-1 hit can lie in the next time
+    // bin, whose slot the scrub may be clearing.
+    task test_overload();
+      seed_tally_t origin, start, stop, ending;
+      int          start_pairs, stop_pairs, issued, old, full, window, rows, branches, offered, tracks = 0;
+      longint      jump_edge;
+      pass_count_t rows_start;
+      real         passes_per_branch;
+      track        t;
+      hit_word_t   word;
+
+      start_strobes(3, 0);
+      start_up(1);
+      set_register(REG_SEED_MAX_AGE, 127);
+      set_register(REG_SEND_DELAY, 127);
+      wait_crossing(crossing_now + 2);
+      seed_tally(origin);
+
+      // stream
+      phase = "overload stream";
+      stream_pairs = 0;
+      stream_on    = 1;
+      fork
+        pair_stream(15, 2, 252);
+      join_none
+      wait_core(1200);
+      rows_start  = model.passes;
+      branches    = 4 * model.seeds_issued;
+      start_pairs = stream_pairs;
+      seed_tally(start);
+      wait (core_edge >= start.end_edge + 3000);
+      seed_tally(stop);
+      stop_pairs = stream_pairs;
+      stream_on  = 0;
+      rows     = model.passes.steps + model.passes.row1 + model.passes.row2 + model.passes.row3 -
+                 rows_start.steps - rows_start.row1 - rows_start.row2 - rows_start.row3;
+      branches = 4 * model.seeds_issued - branches;
+      passes_per_branch = real'(rows) / branches;
+      issued = stop.issued - start.issued;
+      old    = stop.old - start.old;
+      full   = stop.full - origin.full;
+      window = stop.end_edge - start.start_edge;
+      note($sformatf("case overload: %0d pairs in %0d cycles, SEEDS_ISSUED +%0d, SEED_OLD +%0d, SEED_FULL +%0d, %s",
+                     stop_pairs - start_pairs, window, issued, old, stop.full - start.full,
+                     $sformatf("BANK_REFUSED +%0d, model %0.3f passes a branch", stop.refused - start.refused,
+                               passes_per_branch)));
+      if (passes_per_branch > 6.25)
+        fail($sformatf("bench geometry, overload: the model's branches take %0.3f passes", passes_per_branch));
+      if (issued < 220)
+        fail($sformatf("overload: %0d seeds issued in %0d cycles, two lanes take at least 220", issued, window));
+      if (4 * old <= window)
+        fail($sformatf("overload: SEED_OLD +%0d in %0d cycles, not above one discard every four cycles", old, window));
+      if (full != 0) fail($sformatf("overload: SEED_FULL +%0d, the queue holds only seeds up to SEED_MAX_AGE", full));
+
+      // tracks after the stream
+      phase = "tracks after overload";
+      wait_crossing(crossing_now + 150);
+      read_counter(C_SEEDS_ISSUED, issued);
+      repeat (4) begin
+        t = single_seed_track(crossing_now);
+        if (t == null) fail("bench geometry: no free cells for a track after the overload");
+        push_track(t);
+        tracks++;
+        wait_crossing(crossing_now + 10);
+      end
+      settle("tracks after overload");
+      seed_tally(ending);
+      if (ending.issued - issued != tracks)
+        fail($sformatf("tracks after overload: SEEDS_ISSUED +%0d for %0d seeds", ending.issued - issued, tracks));
+      offered = stream_pairs + tracks;
+      note($sformatf("case overload then %0d tracks: %0d seeds offered, issued %0d, SEED_OLD %0d, SEED_FULL %0d, %s",
+                     tracks, offered, ending.issued - origin.issued, ending.old - origin.old, ending.full - origin.full,
+                     $sformatf("SEED_STALE %0d", ending.stale - origin.stale)));
+      if (ending.issued + ending.old + ending.full + ending.stale - origin.issued - origin.old - origin.full -
+          origin.stale != offered)
+        fail($sformatf("overload: %0d seeds offered, but issued, SEED_OLD, SEED_FULL and SEED_STALE add up to %0d", offered,
+                       ending.issued + ending.old + ending.full + ending.stale - origin.issued - origin.old - origin.full -
+                       origin.stale));
+
+      // Both queues filled while the crossing stands still, then made old at once by a jump of bx_id.
+      phase = "old queues";
+      strobe_spacing = 0;
+      wait_core(6);
+      seed_tally(origin);
+      stream_pairs = 0;
+      for (int k = 0; k < 300; k++) begin
+        @(negedge core_clk);
+        word = layer_pair(0, 7 * k % 120, 32 * crossing_now + 2, 32 * crossing_now + 252) |
+               layer_pair(1, 7 * k % 120, 32 * crossing_now + 2, 32 * crossing_now + 252);
+        schedule_pair(word);
+      end
+      wait_core(8);
+      seed_tally(start);
+      if (start.full - origin.full != 88)
+        fail($sformatf("old queues: SEED_FULL +%0d for 300 seeds into each queue of 256", start.full - origin.full));
+      order_strobe(crossing_now + 200);
+      jump_edge = core_edge;
+      wait (core_edge >= jump_edge + 300);
+      read_counter(C_SEED_OLD, old);
+      old -= start.old;
+      note($sformatf("case old queues: SEED_OLD +%0d of 512 within %0d cycles of the jump", old, ahb_end_core - jump_edge));
+      if (old != 512)
+        fail($sformatf("old queues: SEED_OLD +%0d within %0d cycles, both queues discard one seed a cycle", old,
+                       ahb_end_core - jump_edge));
+      start_strobes(3, crossing_now + 1);
+      wait_crossing(crossing_now + 4);
+      seed_tally(ending);
+      if (ending.issued != origin.issued || ending.old - origin.old != 512 || ending.full - origin.full != 88)
+        fail($sformatf("old queues: issued +%0d, SEED_OLD +%0d, SEED_FULL +%0d for 600 seeds", ending.issued - origin.issued,
+                       ending.old - origin.old, ending.full - origin.full));
+      restore_registers();
+    endtask
+
+    // TRACKS NEXT TO A FUTURE SEED
+    function track four_layer_track(int crossing);
+      for (int attempt = 0; attempt < 200; attempt++) begin
+        track t = line_track(crossing, $urandom_range(3 * 256, 116 * 256), int'($urandom_range(0, 8)) - 4, 8'h0f);
+        if (in_chamber(t) && cells_free(t, crossing_now) && seeds_at_crossing(t, 0)) return t;
+      end
+      fail("bench geometry: no free cells for a track");
+      return null;
+    endfunction
+
+    // The send of one seed alone, from the model's fit on the banks as they stand. The reference model's own
+    // queue is not used, so the words do not rest on its rule for the odd seed.
+    function bit [81:0] lone_send(track t);
+      segfind_model scratch = new;
+      int           tag     = t.crossing & 'hfff;
+      scratch.drift_max   = model.drift_max;
+      scratch.vdrift      = model.vdrift;
+      scratch.res_cut     = model.res_cut;
+      scratch.min_hits    = model.min_hits;
+      scratch.cell_margin = model.cell_margin;
+      scratch.dup_pos     = model.dup_pos;
+      scratch.dup_slope   = model.dup_slope;
+      scratch.gain        = model.gain;
+      scratch.bank        = model.bank;
+      scratch.release_seed(0, seed_word(0, t.cells[0], t.tm[0], t.cells[1], t.tm[1]));
+      scratch.send(12'(tag));
+      return {scratch.sent_valid[tag], scratch.sent_data[tag]};
+    endfunction
+
+    // Ten tracks 20 crossings apart from crossing first on. Each send is captured at the port and compared
+    // with the track's own fit.
+    task ten_tracks(input int first, input string what);
+      track      tracks[10];
+      bit [81:0] wanted[10];
+      int        pushed = 0, fitted = 0, judged = 0, issued_before, issued, old_before, old;
+
+      read_counter(C_SEEDS_ISSUED, issued_before);
+      read_counter(C_SEED_OLD, old_before);
+      if (crossing_now >= first) fail($sformatf("bench timing, %s: crossing %0d already strobed", what, first));
+      while (judged < 10 && !finished) begin
+        next_strobe();
+        if (fitted < pushed) begin
+          wanted[fitted] = lone_send(tracks[fitted]);
+          if (wanted[fitted][80] !== 1'b1) fail($sformatf("bench geometry, %s: track %0d sends nothing", what, fitted));
+          fitted++;
+        end
+        if (pushed < 10 && crossing_now >= first + 20 * pushed) begin
+          tracks[pushed] = four_layer_track(crossing_now);
+          push_track(tracks[pushed]);
+          if (pushed == judged) capture_tag = tracks[pushed].crossing & 'hfff;
+          pushed++;
+        end
+        if (judged < pushed && crossing_now >= tracks[judged].crossing + (model.send_delay & 'h7f) + 2) begin
+          if (capture_edge >= 0) fail($sformatf("bench timing, %s: send of track %0d not captured", what, judged));
+          if (captured !== wanted[judged])
+            fail($sformatf("%s: track %0d of crossing %0d sends valid %b words %h %h, its fit alone gives valid %b %s",
+                           what, judged, tracks[judged].crossing, captured[81:80], captured[79:40], captured[39:0],
+                           wanted[judged][81:80], $sformatf("words %h %h", wanted[judged][79:40], wanted[judged][39:0])));
+          judged++;
+          capture_tag = judged < pushed ? tracks[judged].crossing & 'hfff : -1;
+        end
+      end
+      capture_tag = -1;
+      wait_lanes_idle();
+      read_counter(C_SEEDS_ISSUED, issued);
+      read_counter(C_SEED_OLD, old);
+      note($sformatf("case %s: SEEDS_ISSUED +%0d and SEED_OLD +%0d by crossing %0d, %0d crossings after the first track",
+                     what, issued - issued_before, old - old_before, crossing_now, crossing_now - first));
+      if (issued - issued_before != 10) fail($sformatf("%s: %0d of the ten seeds issued", what, issued - issued_before));
+      if (old - old_before != 0) fail($sformatf("%s: SEED_OLD +%0d during the tracks", what, old - old_before));
+    endtask
+
+    task future_registers();
+      set_register(REG_SEED_MAX_AGE, 127);
+      set_register(REG_SEND_DELAY, 127);
+      set_register(REG_MIN_HITS, 0);
+    endtask
+
+    task test_future_seed();
+      int crossing, old;
+
+      // A: a pair whose seed lies 1496 crossings ahead
+      start_strobes(3, 0);
+      start_up(1);
+      future_registers();
+      phase = "future seed";
+      wait_crossing(crossing_now + 2);
+      crossing = crossing_now;
+      push_word(layer_pair(0, 60, 32 * (crossing + 1500) + 4, 32 * (crossing + 1500) + 254));
+      wait_crossing(crossing + 2);
+      read_counter(C_SEED_OLD, old);
+      note($sformatf("case future seed: SEED_OLD %0d after the pair of crossing %0d", old, crossing + 1500));
+      if (old != 1) fail($sformatf("future seed: SEED_OLD %0d, the seed of a future crossing is discarded", old));
+      ten_tracks(crossing_now + 30, "future_seed");
+
+      // B: a queued seed that a jump of bx_id by 500 back puts in the future
+      next_test();
+      start_strobes(3, 1000);
+      start_up(0);
+      wait_core_edge_index(SWEEP_END + 8);
+      future_registers();
+      phase = "jump back";
+      wait_crossing(crossing_now + 2);
+      crossing = crossing_now;
+      push_word(layer_pair(0, 60, 32 * crossing + 120, 32 * crossing + 370));
+      if (seed_crossing(32 * crossing + 120, 32 * crossing + 370) != (crossing & 'hfff))
+        fail("bench geometry: the jump-back pair is not of its own crossing");
+      wait_crossing(crossing + 9);
+      next_crossing -= 500;
+      repeat (3) next_strobe();
+      read_counter(C_SEED_OLD, old);
+      note($sformatf("case jump back: SEED_OLD %0d after bx_id went from %0d to %0d", old, (crossing + 9) & 'hfff,
+                     (crossing - 490) & 'hfff));
+      if (old != 1) fail($sformatf("jump back: SEED_OLD %0d, the queued seed is now of a future crossing", old));
+      ten_tracks(crossing_now + 30, "jump_back");
+      restore_registers();
+    endtask
+
+    // SCRUB AFTER A CORE RESET
+    // A core reset with no hit and no register write, then strobes from edge 3 with bx_id counting up from
+    // first, every third cycle.
+    task scrub_start(input int first);
+      strobe_spacing = 0;
+      core_reset(24);
+      wait_core_edge_index(2);
+      start_strobes(3, first);
+    endtask
+
+    // From 1984, bits [7:6] of the crossing change at edges 195, 387 and 579, and each period's scrub
+    // runs through the clear sweep. From 2040 the first period ends at edge 27, after 24 cycles and 24
+    // cells, so every bank counts it once. The periods after it have 192 cycles.
+    task test_scrub_reset();
+      int misses;
+
+      phase = "scrub after reset";
+      scrub_start(1984);
+      wait_core_edge_index(700);
+      read_counter(C_SCRUB_MISS, misses);
+      note($sformatf("case scrub after reset from crossing 1984: SCRUB_MISS %0d at edge %0d", misses, release_edges));
+      if (misses != 0) fail($sformatf("scrub after reset: SCRUB_MISS %0d read from edge 700, no period ended early", misses));
+      wait_core_edge_index(1400);
+      expect_counter(C_SCRUB_MISS, 0, "scrub after reset, edge 1400");
+
+      phase = "short first period";
+      scrub_start(2040);
+      wait_core_edge_index(700);
+      read_counter(C_SCRUB_MISS, misses);
+      note($sformatf("case scrub with a first period of 24 cycles: SCRUB_MISS %0d at edge %0d", misses, release_edges));
+      if (misses != 8) fail($sformatf("short first period: SCRUB_MISS %0d, expected 8, one for each bank", misses));
+      wait_core_edge_index(1400);
+      expect_counter(C_SCRUB_MISS, 8, "short first period, edge 1400");
+      strobe_spacing = 0;
+    endtask
+
+    // FOUR LANES
+    // Lone pairs with DRIFT_MAX 0 and CELL_MARGIN 0 never straddle a bin or read a neighbour, and MIN_HITS 0
+    // keeps every branch to its sixth step, so a seed is 24 passes and four lanes take one each 6 cycles.
+    // The pairs come at 7 every 30 cycles, 40% above that. SEND_DELAY 16 is below RELEASE_DELAY, so every
+    // segment is late and nothing is sent, by the reference model either, which fits every seed.
+    task test_overload_lanes4();
+      seed_tally_t start, stop;
+      longint      window;
+      int          issued;
+      real         figure, tolerance;
+
+      start_strobes(3, 0);
+      start_up(0);
+      if (lane_count != 4) fail($sformatf("overload_lanes4 needs a build with LANES 4, CONFIG reads %0d", lane_count));
+      write_gains(1);
+      wait_core_edge_index(SWEEP_END + 8);
+      set_register(REG_DRIFT_MAX, 0);
+      set_register(REG_CELL_MARGIN, 0);
+      set_register(REG_MIN_HITS, 0);
+      set_register(REG_RES_CUT, 1023);
+      set_register(REG_SEND_DELAY, 16);
+
+      phase = "four lanes";
+      stream_on = 1;
+      fork
+        pair_stream(7, 8, 8);
+      join_none
+      wait_core(1500);
+      seed_tally(start);
+      wait (core_edge >= start.end_edge + 6000);
+      seed_tally(stop);
+      stream_on = 0;
+
+      // The counter is sampled somewhere inside each read, and a seed counts once its fourth branch is in a
+      // lane, so each end of the window is known to half a read and one seed.
+      issued    = stop.issued - start.issued;
+      window    = (stop.start_edge + stop.end_edge - start.start_edge - start.end_edge) / 2;
+      figure    = real'(window) / issued;
+      tolerance = (real'(stop.end_edge - stop.start_edge + start.end_edge - start.start_edge) / 2 + 2 * 6.0) / issued;
+      note($sformatf("case four lanes: SEEDS_ISSUED +%0d, SEED_OLD +%0d, SEED_FULL +%0d, BANK_REFUSED +%0d in %0d %s",
+                     issued, stop.old - start.old, stop.full - start.full, stop.refused - start.refused, window,
+                     $sformatf("cycles, tolerance %0.3f cycles a seed", tolerance)));
+      $display("FIGURE cycles_per_seed_lanes4 %0.3f", figure);
+      if (figure > 6.0 + tolerance)
+        fail($sformatf("four lanes: %0.3f cycles a seed, the plan's rate is 6.0 (window tolerance %0.3f)", figure, tolerance));
+      wait_queue_empty();
+      restore_registers();
+    endtask
   endclass
 
   // MAIN
@@ -4035,6 +4416,10 @@ module segfind_tb;
         "ranking":      runner.test_ranking();
         "ranking_drops": runner.test_ranking_drops();
         "wrap":         runner.test_wrap();
+        "overload":     runner.test_overload();
+        "future_seed":  runner.test_future_seed();
+        "scrub_reset":  runner.test_scrub_reset();
+        "overload_lanes4": runner.test_overload_lanes4();
         "core_reset":   runner.test_core_reset();
         "fabric_reset": runner.test_fabric_reset();
         "both_resets":  runner.test_both_resets();
