@@ -41,9 +41,15 @@ package segfind_model_pkg;
     bit [31:0] seed_queue[2][$];
 
     // CROSSING
+    // A seed reaches the head of an empty queue at the seventh edge after its hits are sampled, and
+    // the crossing of a strobe sampled at edge E holds from edge E + 1. So a seed whose hits are
+    // sampled at edge E meets the crossing of strobes sampled up to edge E + 6 first.
+    localparam int HEAD_EDGES = 7;
+
     bit        crossing_valid;
     bit [11:0] crossing;
     int        preferred_queue;
+    longint    push_edge[2][$];                 // hit edges of the newest seeds of each queue
 
     // RANKING
     bit        entry_live[4096];
@@ -72,6 +78,8 @@ package segfind_model_pkg;
       end
       seed_queue[0].delete();
       seed_queue[1].delete();
+      push_edge[0].delete();
+      push_edge[1].delete();
       crossing_valid  = 0;
       crossing        = '0;
       preferred_queue = 0;
@@ -190,7 +198,8 @@ package segfind_model_pkg;
               seed_crossing(time_a, time_b)};
     endfunction
 
-    function void find_seed(int superlayer, bit accepted[8], bit [6:0] hit_cell[8], bit [16:0] tm[8]);
+    function void find_seed(int superlayer, bit accepted[8], bit [6:0] hit_cell[8], bit [16:0] tm[8],
+                            longint edge_number = -1);
       int found = 0;
       bit [31:0] seed;
 
@@ -219,12 +228,14 @@ package segfind_model_pkg;
 
       if (found > 0) begin
         seed_queue[superlayer].push_back(seed);
+        if (edge_number >= 0) push_edge[superlayer].push_back(edge_number);
         seed_extra += found - 1;
       end
     endfunction
 
     // HIT INPUT
-    function void hit_cycle(bit [7:0] valid, bit [6:0] hit_cell[8], bit [16:0] tm[8]);
+    // edge_number is the core edge that samples the hits, or -1 when the caller does not count edges.
+    function void hit_cycle(bit [7:0] valid, bit [6:0] hit_cell[8], bit [16:0] tm[8], longint edge_number = -1);
       bit accepted[8];
 
       for (int layer = 0; layer < 8; layer++) begin
@@ -233,8 +244,8 @@ package segfind_model_pkg;
         if (accepted[layer]) bank[layer * 512 + 4 * int'(hit_cell[layer]) + bin(int'(tm[layer]))] = {14'b0, 1'b1, tm[layer]};
       end
 
-      find_seed(0, accepted, hit_cell, tm);
-      find_seed(1, accepted, hit_cell, tm);
+      find_seed(0, accepted, hit_cell, tm, edge_number);
+      find_seed(1, accepted, hit_cell, tm, edge_number);
 
       for (int layer = 0; layer < 8; layer++)
         if (accepted[layer]) begin
@@ -531,31 +542,49 @@ package segfind_model_pkg;
     endfunction
 
     // 0 for a seed to release, 1 to discard, 2 to keep waiting
+    // An age of 2048 or more is a crossing in the future and is discarded with the old seeds.
     function int seed_action(bit [31:0] seed);
       int seed_age = age(crossing, seed[11:0]);
       if (seed_age >= field(release_delay, 7) && seed_age <= field(seed_max_age, 7)) return 0;
-      if (seed_age > field(seed_max_age, 7) && seed_age < 2048) return 1;
+      if (seed_age > field(seed_max_age, 7)) return 1;
       return 2;
     endfunction
 
-    function void fan_out();
+    // Only the first visible seeds of each queue are looked at. Old heads leave both queues without
+    // turns, and the preferred queue changes on a release alone.
+    function void fan_out(int visible[2]);
       bit progress = 1;
       while (progress) begin
         progress = 0;
+        for (int queue = 0; queue < 2; queue++)
+          while (visible[queue] > 0 && seed_action(seed_queue[queue][0]) == 1) begin
+            void'(seed_queue[queue].pop_front());
+            visible[queue]--;
+            seed_old++;
+          end
         for (int k = 0; k < 2 && !progress; k++) begin
           int queue = (preferred_queue + k) % 2;
-          if (seed_queue[queue].size() > 0) begin
-            bit [31:0] seed = seed_queue[queue][0];
-            int action = seed_action(seed);
-            if (action != 2) begin
-              void'(seed_queue[queue].pop_front());
-              if (action == 0) release_seed(queue, seed);
-              else seed_old++;
-              preferred_queue = 1 - queue;
-              progress = 1;
-            end
+          if (visible[queue] > 0 && seed_action(seed_queue[queue][0]) == 0) begin
+            bit [31:0] seed = seed_queue[queue].pop_front();
+            visible[queue]--;
+            release_seed(queue, seed);
+            preferred_queue = 1 - queue;
+            progress = 1;
           end
         end
+      end
+    endfunction
+
+    // Seeds of each queue that stand at the head, or would in an empty queue, in the cycle after the
+    // edge that samples a strobe. The newer ones meet the crossing of that strobe first.
+    function void seeds_before(longint strobe_edge, output int visible[2]);
+      for (int queue = 0; queue < 2; queue++) begin
+        int hidden = 0;
+        while (push_edge[queue].size() > 0 && push_edge[queue][0] + HEAD_EDGES <= strobe_edge)
+          void'(push_edge[queue].pop_front());
+        if (strobe_edge >= 0) hidden = push_edge[queue].size();
+        visible[queue] = seed_queue[queue].size() - hidden;
+        if (visible[queue] < 0) visible[queue] = 0;
       end
     endfunction
 
@@ -660,17 +689,22 @@ package segfind_model_pkg;
           bank[layer * 512 + 4 * c + slot] = '0;
     endfunction
 
-    function void strobe(bit [11:0] bx);
-      // Seeds queued since the last strobe meet the previous crossing first, as the fan-out does
-      // between strobes.
-      if (crossing_valid) fan_out();
+    // edge_number is the core edge that samples the strobe, or -1 when the caller does not count edges.
+    function void strobe(bit [11:0] bx, longint edge_number = -1);
+      int visible[2];
+
+      // Seeds that stood at the head before this strobe took effect meet the previous crossing first.
+      seeds_before(edge_number, visible);
+      if (crossing_valid) fan_out(visible);
 
       if (!crossing_valid || bx[7:6] != crossing[7:6]) scrub((int'(bx[7:6]) + 1) % 4);
       crossing_valid = 1;
       crossing       = bx;
       strobe_count++;
 
-      fan_out();
+      visible[0] = seed_queue[0].size();
+      visible[1] = seed_queue[1].size();
+      fan_out(visible);
       send(12'(bx - 12'(field(send_delay, 7))));
     endfunction
 
