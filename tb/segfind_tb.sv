@@ -315,7 +315,7 @@ module segfind_tb;
     // reference model
     if (core_rst_n && index > SWEEP_END && word.valid != 0) model_hit_cycle(word);
     if (strobe && core_rst_n && index >= 3) begin
-      model.strobe(12'(crossing));
+      model.strobe(12'(crossing), core_edge + 1);
       crossing_now = crossing;
       strobes_done++;
       expect_send(crossing);
@@ -333,7 +333,7 @@ module segfind_tb;
       cells[layer] = word.cells[layer];
       times[layer] = word.tm[layer];
     end
-    model.hit_cycle(word.valid, cells, times);
+    model.hit_cycle(word.valid, cells, times, core_edge + 1);
   endfunction
 
   function automatic void expect_send(int crossing);
@@ -2801,12 +2801,23 @@ module segfind_tb;
       scheduled_hits[release_edge + SWEEP_END + 1] = bad_cells(8'hff);
       note_writes(track_word(b, 8'hff), crossing);
 
+      // The track's own strobe is sampled at edge SWEEP_END - 4, before its hits, because the fan-out discards a
+      // seed of a crossing that is not current yet. No other strobe follows until the registers are set.
+      fork
+        begin
+          wait_core_edge_index(SWEEP_END - 5);
+          manual_crossing = crossing;
+          manual_strobe   = 1;
+        end
+      join_none
+
       wait (!ahb_lock);
       wait_core(2);
       wait (!ahb_lock);
       reg_read(REG_STATUS, value);
       if (value[8] !== 1'b1 || value[9] !== 1'b0 || value[3:0] !== 4'hf)
         fail($sformatf("STATUS %h after the reset: expected sweep set, no crossing, lanes idle", value));
+      if (crossing_now >= 0) fail("bench timing: STATUS read after the first strobe");
       for (int i = 0; i < COUNTERS; i++) expect_counter(i, 0, "after core reset");
       if (release_edges >= SWEEP_END) fail("bench timing: counters read after the sweep");
       expect_register(REG_ID, ID_VALUE, "ID after core reset");
@@ -2823,11 +2834,12 @@ module segfind_tb;
       for (int lane = 0; lane < lane_count; lane++)
         for (int i = 0; i < 256; i += 51) expect_register(gain_address(lane, i), gains[i], "gain kept through reset");
       set_register(REG_LANE_EN, lane_mask);
-      check_counters("the sweep, before any strobe");
+      if (crossing_now != crossing) fail("bench timing: the track's strobe was not sampled before its hits");
+      check_counters("the sweep and the track's strobe");
       traffic_registers();
       junk_strobes_until = 0;
-      start_strobes(3, crossing - 4);
-      wait_crossing(crossing - 3);
+      start_strobes(3, crossing + 1);
+      wait_crossing(crossing + 1);
       reg_read(REG_STATUS, value);
       if (value[9] !== 1'b1) fail("STATUS crossing flag not set after the first strobe");
       expect_hits(crossing, 8, $sformatf("%s, track at edge %0d accepted", tag, SWEEP_END + 1));
