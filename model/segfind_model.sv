@@ -43,7 +43,7 @@ package segfind_model_pkg;
     // CROSSING
     // A seed reaches the head of an empty queue at the seventh edge after its hits are sampled, and
     // the crossing of a strobe sampled at edge E holds from edge E + 1. So a seed whose hits are
-    // sampled at edge E meets the crossing of strobes sampled up to edge E + 6 first.
+    // sampled at edge E is first looked at with the last crossing strobed up to edge E + 6.
     localparam int HEAD_EDGES = 7;
 
     bit        crossing_valid;
@@ -552,7 +552,7 @@ package segfind_model_pkg;
 
     // Only the first visible seeds of each queue are looked at. Old heads leave both queues without
     // turns, and the preferred queue changes on a release alone.
-    function void fan_out(int visible[2]);
+    function void fan_out(inout int visible[2], input bit releases = 1);
       bit progress = 1;
       while (progress) begin
         progress = 0;
@@ -562,7 +562,7 @@ package segfind_model_pkg;
             visible[queue]--;
             seed_old++;
           end
-        for (int k = 0; k < 2 && !progress; k++) begin
+        for (int k = 0; k < 2 && releases && !progress; k++) begin
           int queue = (preferred_queue + k) % 2;
           if (visible[queue] > 0 && seed_action(seed_queue[queue][0]) == 0) begin
             bit [31:0] seed = seed_queue[queue].pop_front();
@@ -575,8 +575,8 @@ package segfind_model_pkg;
       end
     endfunction
 
-    // Seeds of each queue that stand at the head, or would in an empty queue, in the cycle after the
-    // edge that samples a strobe. The newer ones meet the crossing of that strobe first.
+    // Seeds of each queue that stand at the head, or would in an empty queue, by the cycle after the
+    // edge that samples a strobe. The newer ones are first looked at with a later crossing.
     function void seeds_before(longint strobe_edge, output int visible[2]);
       for (int queue = 0; queue < 2; queue++) begin
         int hidden = 0;
@@ -693,7 +693,8 @@ package segfind_model_pkg;
     function void strobe(bit [11:0] bx, longint edge_number = -1);
       int visible[2];
 
-      // Seeds that stood at the head before this strobe took effect meet the previous crossing first.
+      // Seeds that stood at the head before this strobe took effect meet the previous crossing first,
+      // and only those meet the new one at this strobe.
       seeds_before(edge_number, visible);
       if (crossing_valid) fan_out(visible);
 
@@ -702,10 +703,18 @@ package segfind_model_pkg;
       crossing       = bx;
       strobe_count++;
 
-      visible[0] = seed_queue[0].size();
-      visible[1] = seed_queue[1].size();
       fan_out(visible);
       send(12'(bx - 12'(field(send_delay, 7))));
+    endfunction
+
+    // Discards between strobes, called once a cycle after the cycle's hits and strobe with the edge
+    // that samples them. Seeds at the head by the next edge are looked at with the current crossing.
+    // Releases still wait for the next strobe, which some tests use to take a seed out first.
+    function void cycle(longint edge_number);
+      int visible[2];
+      if (!crossing_valid) return;
+      seeds_before(edge_number + 1, visible);
+      fan_out(visible, 0);
     endfunction
 
     function void expected(bit [11:0] bx, output bit [1:0] valid, output bit [79:0] data);

@@ -320,6 +320,7 @@ module segfind_tb;
       strobes_done++;
       expect_send(crossing);
     end
+    if (core_rst_n) model.cycle(core_edge + 1);
     if (recording_releases) begin
       released_at[core_edge] = model.seeds_issued;
       crossing_at[core_edge] = crossing_now;
