@@ -501,3 +501,23 @@ its parasitics.
      - 0 (routing, drc, antenna pass)
      - 3,865.92 x 967.68
      - 1,281,090; SIGNOFF PASS (31 passed); r22fe signed off again beside it: SIGNOFF PASS (32 passed); own checks fail on utilization (4 bins)
+   * - r24e: base, the fan-out's new discard rule and the scrub through the sweep, from synthesis
+     - ``d254eee``
+     - synthesis to ECO round, hand-off and sign-off in ``make -j2 signoff``, 8 threads
+     - +0.292 (sign-off; own extraction +0.291); +0.06 at global route
+     - 0
+     - +0.029 (fast, sign-off)
+     - none
+     - 0 (routing, drc, antenna pass)
+     - 3,865.92 x 967.68
+     - 1,273,645; SIGNOFF PASS (31 passed, ``--record``; ``--release`` 32 passed); own checks fail on utilization (2 bins)
+   * - r24fe: final revision, the same RTL change, from synthesis
+     - ``d254eee``
+     - synthesis to ECO round, hand-off and sign-off, beside r24e, 8 threads
+     - +0.248 (sign-off; own extraction +0.248); +0.01 at global route
+     - 0
+     - +0.028 (fast, sign-off)
+     - none
+     - 0 (routing, drc, antenna pass)
+     - 3,865.92 x 967.68
+     - 1,307,277; SIGNOFF PASS (32 passed; ``--release`` 32 passed); own checks fail on utilization (8 bins, south band west 60.6%)
