@@ -635,6 +635,7 @@ differ by at most DUP_POS and their slopes by at most DUP_SLOPE, both taken from
 A segment of crossing ``X`` arriving when the current crossing is ``N``:
 
 * is late, dropped and counted in SEG_LATE when ``SEND_DELAY <= age(X) < 2048``,
+* is dropped and counted in SEG_LATE when ``age(X) >= 2048``, a crossing in the future,
 * joins the entry tagged ``X`` if there is one, or else takes a free entry,
 * is dropped and counted in RANK_FULL when no entry is free.
 
@@ -648,6 +649,9 @@ the first, and is left out (``seg_valid[1] = 0``) when every other candidate is 
 the selection is made only at sending, three segments 0, 8 and 16 apart with a window of 10 give the
 first and the third in any order of arrival. Entries whose age has passed SEND_DELAY without a send
 (after a jump of ``bx_id``) are freed without sending.
+
+An entry of a crossing in the future (age 2048 or more, after a step back of ``bx_id``) holds no
+track of the present numbering. The next strobe frees it without sending.
 
 The words appear for one cycle after the fourth rising edge that follows the edge at which the
 strobe is sampled. seg_valid is 0 in every other cycle, and seg_data is 0 wherever its seg_valid bit
@@ -793,7 +797,7 @@ Bits outside the fields listed read 0 and ignore writes.
      - SEG_LATE
      - RC
      - 0
-     - segments after their crossing's send
+     - segments after their crossing's send or of a crossing in the future
    * - 0x00A4
      - RANK_FULL
      - RC
@@ -876,7 +880,7 @@ Where requests meet
      - The seed is dropped and counts in SEED_FULL
    * - Ranking table full
      - The segment is dropped and counts in RANK_FULL
-   * - Late segment
+   * - Late segment, or one of a crossing in the future
      - Dropped and counts in SEG_LATE
    * - Duplicate track
      - Both are kept, and only the better is sent

@@ -211,6 +211,8 @@ module ranking
 
   // SEND AND AGE CHECK
   // A strobe frees every entry aged send_delay or more and marks the one aged exactly send_delay for sending.
+  // An age of 2048 or more is a crossing in the future (after a step back of bx_id). It is compared as it
+  // stands, so such an entry counts as aged past send_delay and is freed without a send.
   logic [RANK_ENTRIES-1:0] send_match;
   logic [RANK_ENTRIES-1:0] send_select;
 
@@ -219,7 +221,7 @@ module ranking
       logic [11:0] age;
       age = bx_now - entry_tag[k];
       send_match[k] = entry_valid[k] && age == {5'd0, cfg.send_delay};
-      release_entry[k] = strobe && entry_valid[k] && !age[11] && age[10:0] >= {4'd0, cfg.send_delay};
+      release_entry[k] = strobe && entry_valid[k] && age >= {5'd0, cfg.send_delay};
     end
   end
 
@@ -234,7 +236,7 @@ module ranking
 
   // INSERTION, FIRST STAGE
   // Late check and release use the same bx_now, so a segment that is not late never matches an entry
-  // released in the same cycle.
+  // released in the same cycle. A segment of a crossing in the future (age 2048 or more) is late too.
   logic [11:0]             incoming_age;
   logic                    incoming_late;
   logic [RANK_ENTRIES-1:0] tag_match;
@@ -243,7 +245,7 @@ module ranking
   logic                    any_free;
 
   assign incoming_age = bx_now - incoming.bx;
-  assign incoming_late = bx_seen && !incoming_age[11] && incoming_age[10:0] >= {4'd0, cfg.send_delay};
+  assign incoming_late = bx_seen && incoming_age >= {5'd0, cfg.send_delay};
 
   always_comb begin
     logic taken;
