@@ -606,9 +606,10 @@ package segfind_model_pkg;
       int base = 4 * int'(bx);
       int worst;
 
+      // An age of 2048 or more is a crossing in the future, which is late too.
       if (crossing_valid) begin
         int segment_age = age(crossing, bx);
-        if (segment_age >= field(send_delay, 7) && segment_age < 2048) begin
+        if (segment_age >= field(send_delay, 7)) begin
           seg_late++;
           return;
         end
@@ -664,10 +665,11 @@ package segfind_model_pkg;
         entry_live[bx] = 0;
       end
 
-      // Entries skipped by a jump of bx_id are freed unsent.
+      // Entries skipped by a jump of bx_id, and those of a crossing in the future after a step back, are
+      // freed unsent.
       foreach (live_tags[i]) begin
         int tag_age = age(crossing, 12'(live_tags[i]));
-        if (entry_live[live_tags[i]] && (tag_age <= field(send_delay, 7) || tag_age >= 2048))
+        if (entry_live[live_tags[i]] && tag_age <= field(send_delay, 7))
           kept.push_back(live_tags[i]);
         else
           entry_live[live_tags[i]] = 0;
