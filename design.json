@@ -65,7 +65,7 @@
       "+test=registers,scrub_reset",
       "+test=arbitration,overload",
       "+test=fit,both_bins,other_bin_write,finish_order",
-      "+test=ranking,future_seed",
+      "+test=ranking,future_seed,bx_step_back",
       "+test=wrap",
       "+test=core_reset,both_bins_reset +seed=3",
       "+test=fabric_reset +seed=4",

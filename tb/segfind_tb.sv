@@ -4303,6 +4303,102 @@ module segfind_tb;
       restore_registers();
     endtask
 
+    // STEP BACK OF BX_ID
+    // Sixteen lone pairs fill the ranking table, and bx_id steps back by 500 while their entries wait for
+    // their sends. Their crossings are then in the future, so the step's strobe frees the entries unsent,
+    // ten pairs of the new numbering find room, and the old crossings send nothing when the new numbering
+    // reaches them again about 520 crossings later. A seventeenth seed leaves the fan-out two strobes before
+    // the step, so its segments reach the ranking after it as segments of a future crossing.
+    localparam int STEP_BACK = 500;
+
+    // a seed of crossing - 4
+    function hit_word_t step_pair(int crossing, int cell_index);
+      return layer_pair(0, cell_index, 32 * crossing + 4, 32 * crossing + 254);
+    endfunction
+
+    task test_bx_step_back();
+      int        first, step, flight_tag, flight_segments, waiting, late;
+      int        tags[$];
+      bit [1:0]  valid;
+      bit [39:0] best, other;
+      string     sends = "";
+
+      start_strobes(3, 0);
+      start_up(1);
+      future_registers();
+      phase = "step back";
+
+      // The step falls 60 crossings into a time bin and the new numbering 8 into one, so that the scrub
+      // periods on either side run to their end.
+      first = crossing_now + 2;
+      while ((first + 100) % 64 != 60) first++;
+      if (seed_crossing(32 * first + 4, 32 * first + 254) != ((first - 4) & 'hfff))
+        fail("bench geometry: a step-back pair is not a seed of its crossing less 4");
+
+      // sixteen entries
+      for (int k = 0; k < 16; k++) begin
+        wait_crossing(first + 3 * k + 1);
+        push_word(step_pair(first + 3 * k, 3 + 7 * k));
+      end
+
+      // seventeenth seed, released two strobes before the step
+      wait_crossing(first + 86);
+      push_word(step_pair(first + 85, 115));
+      read_counter(C_SEG_LATE, late);
+      if (late != 0) fail($sformatf("step back: SEG_LATE %0d before the step", late));
+      if (crossing_now >= first + 98)
+        fail($sformatf("bench timing, step back: the SEG_LATE read ended %0d crossings after the first pair", crossing_now - first));
+      wait_crossing(first + 98);
+      flight_tag = (first + 81) & 'hfff;
+      if (!model.entry_live[flight_tag]) fail("bench timing, step back: the seventeenth seed was not released");
+      flight_segments = model.entry_count[flight_tag];
+      waiting = 0;
+      foreach (model.live_tags[i])
+        if (model.live_tags[i] != flight_tag) waiting += model.entry_count[model.live_tags[i]];
+      if (model.live_tags.size() != 17)
+        fail($sformatf("bench geometry, step back: %0d entries before the step, expected 17", model.live_tags.size()));
+
+      // step
+      wait_crossing(first + 99);
+      next_crossing -= STEP_BACK;
+      next_strobe();
+      step = crossing_now;
+      note($sformatf("case step back: bx_id from %0d to %0d at core edge %0d with %0d segments of sixteen crossings %s",
+                     (first + 99) & 'hfff, step & 'hfff, core_edge + 1, waiting, "in the table or the lanes"));
+
+      // ten pairs of the new numbering
+      for (int k = 0; k < 10; k++) begin
+        wait_crossing(step + 11 + 12 * k);
+        push_word(step_pair(step + 10 + 12 * k, 5 + 7 * k));
+        tags.push_back(step + 6 + 12 * k);
+      end
+      foreach (tags[k]) begin
+        sent_words(tags[k], valid, best, other);
+        if (valid == 0) fail($sformatf("bench geometry, step back: crossing %0d sends nothing", tags[k] & 'hfff));
+        sends = {sends, $sformatf(" %0d", int'(valid[0]) + int'(valid[1]))};
+      end
+      note($sformatf("case step back: ten crossings of the new numbering sent, words:%s", sends));
+
+      // The model enters segments at their seed's release, so it cannot tell how many of the sixteen
+      // crossings' segments were still in the lanes at the step. Those are late too, and SEG_LATE is
+      // bounded instead. The seventeenth seed's are all late, because a branch takes at least six passes of
+      // the 12-cycle loop.
+      wait_crossing(step + 650);
+      wait_lanes_idle();
+      wait_core(12);
+      read_counter(C_SEG_LATE, late);
+      if (late < model.seg_late + flight_segments || late > model.seg_late + flight_segments + waiting)
+        fail($sformatf("step back: SEG_LATE %0d, expected %0d to %0d", late, model.seg_late + flight_segments,
+                       model.seg_late + flight_segments + waiting));
+      counter_expect[C_SEG_LATE] = late;
+      check_counters("step back");
+      note($sformatf("case step back: SEG_LATE %0d, %0d of the seventeenth seed and %0d of the sixteen crossings, %s",
+                     late, flight_segments, late - model.seg_late - flight_segments, $sformatf(
+                     "no send of the old crossings by crossing %0d, %0d after the step", crossing_now & 'hfff,
+                     crossing_now - step)));
+      restore_registers();
+    endtask
+
     // SCRUB AFTER A CORE RESET
     // A core reset with no hit and no register write, then strobes from edge 3 with bx_id counting up from
     // first, every third cycle.
@@ -4431,6 +4527,7 @@ module segfind_tb;
         "wrap":         runner.test_wrap();
         "overload":     runner.test_overload();
         "future_seed":  runner.test_future_seed();
+        "bx_step_back": runner.test_bx_step_back();
         "scrub_reset":  runner.test_scrub_reset();
         "overload_lanes4": runner.test_overload_lanes4();
         "core_reset":   runner.test_core_reset();
