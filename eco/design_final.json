@@ -70,7 +70,7 @@
       "+test=registers,arbitration,overload,scrub_reset +revision=final",
       "+test=fit,ranking,bank_conflict,both_bins,other_bin_write,neighbour_write,finish_order +revision=final",
       "+test=core_reset,both_bins_reset +seed=3 +revision=final",
-      "+test=fabric_reset,future_seed +seed=4 +revision=final"
+      "+test=fabric_reset,future_seed,bx_step_back +seed=4 +revision=final"
     ]
   },
   "spec": "doc/interface.rst",
