@@ -651,7 +651,7 @@ first and the third in any order of arrival. Entries whose age has passed SEND_D
 (after a jump of ``bx_id``) are freed without sending.
 
 An entry of a crossing in the future (age 2048 or more, after a step back of ``bx_id``) holds no
-track of the present numbering. The next strobe frees it without sending.
+track of the present numbering. The strobe that steps ``bx_id`` back frees it without sending.
 
 The words appear for one cycle after the fourth rising edge that follows the edge at which the
 strobe is sampled. seg_valid is 0 in every other cycle, and seg_data is 0 wherever its seg_valid bit
