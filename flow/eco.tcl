@@ -318,6 +318,109 @@ proc refresh_parasitics { } {
 repair_design_helper
 refresh_parasitics
 report_state "After repair_design, with extracted parasitics for every net that kept its pins"
+
+# DRIVERS OVER THE CAPACITANCE LIMIT
+# repair_design judges nets by its own estimate, not by the SPEF, and left three scan hops of the
+# final revision's run r25 (flow hold buffers, sg13g2_dlygate4sd3_1, 352 to 372 fF on
+# about 400 um) over the 300 fF limit by the sign-off's extraction. Each driver still over its limit
+# by the extraction gets a buffer beside it, which then drives the net.
+proc capacitance_violators { } {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators -format end
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name] } {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc buffer_over_limit { pins } {
+  set index 0
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if { [llength $pin] != 1 } {
+      utl::error FLW 71 "Capacitance violator $name is not one pin"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] isBlock] } {
+      utl::warn FLW 72 "$name: a macro output, left to repair_design"
+      continue
+    }
+    set location [$inst getLocation]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] \
+      -location [list [expr { [lindex $location 0] / double($dbu) }] [expr { [lindex $location 1] / double($dbu) }]] \
+      -buffer_name eco_cap_buf_$::env(FLOW_VARIANT)_$index -net_name eco_cap_net_$::env(FLOW_VARIANT)_$index
+    utl::info FLW 73 "$name ([[$inst getMaster] getName]): buffer eco_cap_buf_$::env(FLOW_VARIANT)_$index after it"
+    incr index
+  }
+  return $index
+}
+
+# CLOCK NETS ON DETOURS
+# Global routing ripped up and rerouted a tree net of the final revision's run r25 out of the
+# crowded channel between banks 2 and 3: 187 um between its buffers became 1.6 mm of wire (354 fF at
+# the slow corner), and the hit port registers under it arrived 0.53 ns after the mean. A tree net
+# whose extracted wire capacitance exceeds 0.1 pF and three times what its pins' half perimeter gives
+# at 0.25 fF/um is such a detour: its driver takes the largest buffer, and the net is routed again.
+proc detour_clock_drivers { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set drivers {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" || [llength [$net getITerms]] < 2 } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    set box [$net getTermBBox]
+    set span [expr { ([$box dx] + [$box dy]) / double($dbu) }]
+    sta::redirect_string_begin
+    report_net -digits 4 [string map {\\ {}} [$net getName]]
+    set text [sta::redirect_string_end]
+    # A range when the corners differ: the larger value is the slow corner's
+    if { ![regexp {Wire capacitance:\s+([\d.]+)(?:-([\d.]+))?} $text -> low high] } {
+      utl::error FLW 74 "No wire capacitance for [$net getName]"
+    }
+    set wire_ff [expr { 1000.0 * ($high eq "" ? $low : $high) }]
+    if { $wire_ff > 100 && $wire_ff > 3 * 0.25 * $span } {
+      lappend drivers [list [[$driver getInst] getName] [$net getName] $span $wire_ff]
+    }
+  }
+  return $drivers
+}
+
+proc enlarge_detour_drivers { drivers } {
+  set largest [[ord::get_db] findMaster sg13g2_buf_16]
+  set count 0
+  foreach row $drivers {
+    lassign $row name net span wire_ff
+    set inst [[ord::get_db_block] findInst $name]
+    set master [[$inst getMaster] getName]
+    if { $master eq "sg13g2_buf_16" } {
+      utl::info FLW 75 "$net: [format %.0f $wire_ff] fF of wire on a [format %.0f $span] um span, driver $name already sg13g2_buf_16"
+      continue
+    }
+    replace_cell $name sg13g2_buf_16
+    utl::info FLW 76 "$net: [format %.0f $wire_ff] fF of wire on a [format %.0f $span] um span, driver $name $master swapped for sg13g2_buf_16"
+    incr count
+  }
+  return $count
+}
+
+set detours [detour_clock_drivers]
+set over_limit [capacitance_violators]
+if { [enlarge_detour_drivers $detours] + [buffer_over_limit $over_limit] > 0 } {
+  refresh_parasitics
+  report_state "After the detour and capacitance repairs"
+}
+
 for { set round 1 } { $round <= 3 } { incr round } {
   set start [worst_slack -max]
   repair_timing_helper -setup
