@@ -521,3 +521,23 @@ its parasitics.
      - 0 (routing, drc, antenna pass)
      - 3,865.92 x 967.68
      - 1,307,277; SIGNOFF PASS (32 passed; ``--release`` 32 passed); own checks fail on utilization (8 bins, south band west 60.6%)
+   * - r25e: base, the ranking frees entries of a future crossing, from synthesis
+     - ``a6c74e4``
+     - synthesis to ECO round and hand-off in ``make -j2 signoff``, 8 threads; sign-off at ``d7db8d5``
+     - +0.277 (sign-off; own extraction +0.277); +0.05 at global route
+     - 0
+     - +0.028 (fast, sign-off)
+     - none
+     - 0 (routing, drc, antenna pass)
+     - 3,865.92 x 967.68
+     - 1,275,100; SIGNOFF PASS (31 passed, ``--record``; ``--release`` 32 passed); own checks fail on utilization (3 bins) and the taps (101 ps)
+   * - r25fe: final revision, the same RTL change, from synthesis; ECO again with the detour and capacitance repairs
+     - ``a6c74e4``, ECO ``d7db8d5``
+     - synthesis to route beside r25e, 8 threads; first ECO failed clocks (port skew 0.527 ns) and electrical (372 fF); ECO and hand-off again
+     - +0.120 (sign-off; own extraction +0.120); -0.42 at global route
+     - 0
+     - +0.030 (fast, sign-off)
+     - none after 21 extra iterations
+     - 0 (routing, drc, antenna pass)
+     - 3,865.92 x 967.68
+     - 1,313,500; SIGNOFF PASS (32 passed; ``--release`` 32 passed); own checks fail on utilization (6 bins, south band west 62.4%)

@@ -10,65 +10,72 @@ configuration, the gain tables and the counters. The block is flat, about 52,000
 12 SRAM macros in a 4:1 strip. The final revision adds the velocity offsets to the base's RTL
 (eco/final_rtl.patch) and keeps the base's outline and pins.
 
-![Routed layout of the base revision after the ECO, run r24e: SRAMs, cell density, pins, the core_clk trunk and taps (magenta) and fabric_clk (orange)](runs/r24e_route.png)
+![Routed layout of the base revision after the ECO, run r25e: SRAMs, cell density, pins, the core_clk trunk and taps (magenta) and fabric_clk (orange)](runs/r25e_route.png)
 
 ## State
 
-The layouts of both revisions are run r24's, built from synthesis by `make -j2 signoff` at
-`d254eee` (run record "Run r24: both revisions again for the fan-out's discard rate and the corner
-views"). Their hand-off views are committed under views/. Both revisions are signed off on them
+The layouts of both revisions are run r25's, built from synthesis by `make -j2 signoff` at
+`a6c74e4`; the final revision's ECO and hand-off were run again at `d7db8d5` with the ECO's repairs
+of clock tree detours and capacitance (run record "Run r25: the ranking's entries of a future
+crossing"). Their hand-off views are committed under views/. Both revisions are signed off on them
 in the project's folder: `SIGNOFF PASS segfind: 31 passed` (with `--record`) and `SIGNOFF PASS
-segfind-final: 32 passed`, and both `--release` runs end SIGNOFF PASS with 32 passed. Our own utilization check
-fails on both layouts (section Open items). No release has been tagged from them.
+segfind-final: 32 passed`, and both `--release` runs end SIGNOFF PASS with 32 passed. Two of our own
+checks fail: utilization on both layouts and the clock tree's taps on the base (section Open items).
+No release has been tagged from them.
 
 Release 1.0 is commit `48b38c1`. It was not signed off: both revisions ended SIGNOFF OPEN on the
 sustained-rate goal (run record "Run r16: both revisions from a clean checkout in one command"). The design has changed since, in the specification's
-Both bins in one pass and in the fan-out's discard rule, and no later release has been made.
+Both bins in one pass, in the fan-out's discard rule and in the ranking's rule for a crossing in the
+future, and no later release has been made.
 
-![Routed layout of the final revision after the ECO, run r24fe](runs/r24fe_route.png)
+![Routed layout of the final revision after the ECO, run r25fe](runs/r25fe_route.png)
 
 ## Targets and results
 
-Figures from the sign-off of run r24's layouts unless marked (own check, or the flow's estimate).
+Figures from the sign-off of run r25's layouts unless marked (own check, or the flow's estimate).
 
-| Target | Required | Base revision (r24e) | Final revision (r24fe) |
+| Target | Required | Base revision (r25e) | Final revision (r25fe) |
 |---|---|---|---|
-| Core clock | 120 MHz (8.333 ns) at 1.08 V, 125 C, 5% OCV, 250 ps setup uncertainty | met: setup +0.292 ns at the slow corner (the fan-out's pair register into its radius register), TNS 0 | met: setup +0.248 ns (the ranking's best register into its entry list) |
-| Hold | met at every corner | met: +0.029 ns at the fast corner (a scan hop in the ranking) | met: +0.028 ns (a scan hop in the ranking) |
+| Core clock | 120 MHz (8.333 ns) at 1.08 V, 125 C, 5% OCV, 250 ps setup uncertainty | met: setup +0.277 ns at the slow corner (the ranking's insert register into its best register), TNS 0 | met: setup +0.120 ns (bx_now into bank 7's other-bin grant) |
+| Hold | met at every corner | met: +0.028 ns at the fast corner (a scan hop in the ranking) | met: +0.030 ns (lane 0's segment word into the ranking's queue) |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | electrical passes | passes |
-| Clock tree | sign-off's clocks check; own check: taps within 100 ps, port registers within 300 ps of the mean | port skew 0.201 ns against 0.5, clock slew 121.4 ps against 150; taps within 98 ps (slow) and 56 ps (fast), 429 port registers within 300 ps (own check) | port skew 0.226 ns, clock slew 131.0 ps; taps within 67 ps and 41 ps, 428 port registers within 300 ps |
-| SRAM clock lead | about 1.0 ns | 0.761 to 1.062 ns (slow), 0.321 to 0.482 ns (fast), own check | 0.715 to 0.926 ns (slow), 0.253 to 0.416 ns (fast) |
+| Clock tree | sign-off's clocks check; own check: taps within 100 ps, port registers within 300 ps of the mean | port skew 0.189 ns against 0.5, clock slew 120.4 ps against 150; 429 port registers within 300 ps; taps **101 ps** apart at the slow corner (own check fails) and 60 ps at the fast | port skew 0.216 ns, clock slew 95.6 ps; 427 port registers within 300 ps, taps within 55 ps and 28 ps |
+| SRAM clock lead | about 1.0 ns | 0.797 to 0.975 ns (slow), 0.326 to 0.442 ns (fast), own check | 0.822 to 1.121 ns (slow), 0.358 to 0.509 ns (fast) |
 | Port budgets, constraints | the specification's limits | sdc, constrained, exceptions pass | pass |
-| Global route | no overflow | none; setup +0.06 ns by the flow's estimate | none; +0.01 ns |
+| Global route | no overflow | none; setup +0.05 ns by the flow's estimate | none after 21 extra iterations; -0.42 ns |
 | Routing, antennas, DRC, LVS | clean | pass (the kit's main rules; extra rules and density not run, as the configuration sets for over 10,000 cells; SRAMs as black boxes) | pass |
-| Static IR drop | 3% per rail | 0.19%, fed at 868 points standing for the chip's grid | 0.18% |
-| Netlist against RTL | equal | rtl and equiv pass (6 of 36,174 compare points rest on 20,000 random cycles) | pass |
-| Frozen items | ECO: logic, ports, pins, outline; final: the base's ports, pins and outline | frozen passes | frozen passes against the base's r24e |
+| Static IR drop | 3% per rail | 0.20%, fed at 868 points standing for the chip's grid | 0.19% |
+| Netlist against RTL | equal | rtl and equiv pass (6 of 35,727 compare points rest on 20,000 random cycles) | pass (5 of 36,174) |
+| Frozen items | ECO: logic, ports, pins, outline; final: the base's ports, pins and outline | frozen passes | frozen passes against the base's r25e |
 | Gate-level simulation | every run | 24 of 24 | 24 of 24 |
-| Lanes | 2 to 4, nearest 31,000 cells | LANES = 2 (52,246 logic cells) | 53,067 logic cells (+1.6%) |
+| Lanes | 2 to 4, nearest 31,000 cells | LANES = 2 (52,287 logic cells) | 53,078 logic cells (+1.5%) |
 | Sustained rate | 12,000 cycles per 1,000 seeds (two lanes) | met: 11,648 (the workload run, both bins read in one pass) | met: 11,648 with the table zero, 11,402 with a table written; no worse than the base, as the revision's own goal asks |
-| Utilization | 50% at the floorplan (cells over core less macros) | 56.7% and 74.0% with macros after the ECO (own check); **2 bins** of 50 um above 90% (own check fails) | **8 bins** above 90% and the south band west at 60.6% against 60% (own check fails) |
+| Utilization | 50% at the floorplan (cells over core less macros) | 56.7% and 74.0% with macros after the ECO (own check); **3 bins** of 50 um above 90% (own check fails) | 58.4% and 75.1%; **6 bins** above 90% and the south band west at 62.4% against 60% (own check fails) |
 | Outline | 4:1 strip | core 3,865.92 x 967.68 um, die 3,886 x 990 um | the same |
-| Power | not a target | 65.9 mW (sign-off's workload) | 66.9 mW |
+| Power | not a target | 65.3 mW (sign-off's workload) | 67.1 mW |
 | Testbench, coverage | every run; 90% of lines and branches | 16 of 16; 99.3% of lines, 99.2% of branches by the main bench alone | 16 of 16; 99.4%, 99.2% |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 by the main bench alone | 30 of 30 and 20 of 20 by the main bench alone |
-| Own checks | scan shift, four-state reset, TopMetal2, clock skew, utilization | all pass but utilization | all pass but utilization |
+| Own checks | scan shift, four-state reset, TopMetal2, clock skew, utilization | all pass but utilization and the taps of the clock check | all pass but utilization |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 31 passed (`--record`) | SIGNOFF PASS, 32 passed |
 | Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS, 32 passed | SIGNOFF PASS, 32 passed |
 
 The core was set at 4:1 from 50% of the standard-cell area measured at the floorplan of run r06
 (the plan, section Floorplan). The pin tables in the integration notes are written from the layout
-and equal those of both run r24 layouts.
+and equal those of both run r25 layouts.
 
 ## Open items
 
 Each has its row in `signoff/pending`.
 
-- Utilization (`utilization`): our own check fails on both layouts of run r24. The base has 2 bins
-  of 50 um above 90% of their free area (worst 93.3%), and the final revision 8 bins (worst 97.9%,
-  at the top edge over the segment pins) with the south band west at 60.6% against its 60%. It is
-  our own check, and the sign-off passes with these layouts. The attempts so far and what is not
-  yet tried are in the row.
+- Utilization (`utilization`): our own check fails on both layouts of run r25. The base has 3 bins
+  of 50 um above 90% of their free area (worst 98.3%, at the top edge over the segment pins), and
+  the final revision 6 bins (worst 96.6%, the same bin) with the south band west at 62.4% against
+  its 60%. It is our own check, and the sign-off passes with these layouts. The attempts so far and
+  what is not yet tried are in the row.
+- Clock tree taps (`clock_skew`): on the base's layout the eight core_clk taps differ by 101 ps at
+  the slow corner, against the plan's 100 ps (60 ps at the fast corner; 98 ps on run r24's base).
+  The tree above the taps is fixed and the ECO does not touch it, so the spread comes from its
+  routed wires and the taps' loads. The final revision passes. No attempt has been made yet.
 
 ## Weaknesses
 
@@ -76,10 +83,13 @@ Found and not removed:
 
 - The cell count is about 70% over the requirements' 31,000: 52,246 logic cells with two lanes, the
   fewest of the supported lane counts (run record "Run 01: first synthesis and the lane count").
-- The ranking keeps an entry whose crossing lies 2048 or more ahead of the current one, as after a
-  jump of bx_id backwards while its seeds are in the lanes, until its age wraps. Such an entry holds
-  one of the 16 entries and can be sent up to about 2,047 crossings later. Found by reading the RTL;
-  no test covers it, and the interface note (Ranking) does not say how long such an entry is kept.
+- The model cannot give SEG_LATE or RANK_FULL across a step back of bx_id. It enters a segment when
+  its seed is released, while the block counts the segments still in the lanes at the step as late,
+  and it has no limit of 16 entries. The bx_step_back test therefore bounds SEG_LATE (4 to 68; 11 on
+  this RTL) and holds RANK_FULL at 0 from its own inputs. With four lanes (run by hand, not in CI) it
+  passes with SEG_LATE 4.
+- A bench run with `+max_errors` still prints a counter check as matching after a mismatch. Only such
+  debugging runs are affected; the sign-off's runs stop at the first error.
 - The overload test gives 236 seeds issued in 3,054 cycles with two lanes, not the 300 that five
   steps a branch would give: with these pairs the model counts 6.21 passes a branch, because steps
   near the chamber's edge and at a bin straddle read more rows, so the lanes take about 244. The
@@ -101,7 +111,10 @@ Found and not removed:
   (the sign-off's own note).
 - Repeatability was shown at earlier commits: the clock tree (run r19), global and detailed route
   (run r23) and the ECO round (run r21) wrote the same database twice. `make repeat` was not run on
-  run r24's databases.
+  run r25's databases. The base's ECO was not run again with the ECO script of `d7db8d5`, whose new
+  repairs find nothing on the base's routed database (checked with the sign-off's SPEF).
+- The final revision's worst capacitance is 299.8 fF against 300 (a flow hold buffer in bank 3),
+  below the ECO's new repair, which acts only on a pin over its limit.
 - The rebuilt clock subtrees arrived up to 0.5 ns later than the builder's at the placement
   estimate in run r16. The sign-off passes with them. This was not measured again after run r22
   regrouped the word subtrees.
@@ -112,7 +125,7 @@ Found and not removed:
 ## Mutant survivors
 
 The default draw is caught in full in both revisions by the main bench alone (30 of 30, and 20 of
-20 in control logic; sign-off of run r24). The second draw (`--seed 2`, run on this RTL and bench
+20 in control logic; sign-off of run r25). The second draw (`--seed 2`, run on this RTL and bench
 with `--only lock,design,bench,mutants`) leaves survivors in both, above the bars of 26 of 30 and 14
 of 20. The main run list is full, so `+test=ranking_drops` and a second ranking run are in the
 `[[extra_bench]]` table of both sign-off configurations, where they count for coverage and mutants
@@ -180,7 +193,7 @@ the own check that stands in; there is none at present.
 The test command is `bash .ci/run`.
 
 A second ECO round from the first round's output, `make eco2` and `make final-eco2` (variants `eco2`
-and `final_eco2`), stays in the tree outside `make signoff` and CI. The layouts of run r24 do not use
+and `final_eco2`), stays in the tree outside `make signoff` and CI. The layouts of run r25 do not use
 it. It last made a signed layout in run r16 at `4fd57a7` (the final revision of release 1.0), and
 runs at that commit.
 
