@@ -320,10 +320,9 @@ refresh_parasitics
 report_state "After repair_design, with extracted parasitics for every net that kept its pins"
 
 # DRIVERS OVER THE CAPACITANCE LIMIT
-# repair_design judges nets by its own estimate, not by the SPEF, and left three scan hops of the
-# final revision's run r25 (flow hold buffers, sg13g2_dlygate4sd3_1, 352 to 372 fF on
-# about 400 um) over the 300 fF limit by the sign-off's extraction. Each driver still over its limit
-# by the extraction gets a buffer beside it, which then drives the net.
+# repair_design judges nets by its own estimate, not by the SPEF, so a long hop behind a weak cell
+# (a flow hold buffer) can stay over its limit. Each driver still over its limit by the extraction
+# gets a buffer after it, which then drives the net.
 proc capacitance_violators { } {
   sta::redirect_string_begin
   report_check_types -max_capacitance -violators -format end
@@ -362,11 +361,10 @@ proc buffer_over_limit { pins } {
 }
 
 # CLOCK NETS ON DETOURS
-# Global routing ripped up and rerouted a tree net of the final revision's run r25 out of the
-# crowded channel between banks 2 and 3: 187 um between its buffers became 1.6 mm of wire (354 fF at
-# the slow corner), and the hit port registers under it arrived 0.53 ns after the mean. A tree net
-# whose extracted wire capacitance exceeds 0.1 pF and three times what its pins' half perimeter gives
-# at 0.25 fF/um is such a detour: its driver takes the largest buffer, and the net is routed again.
+# Global routing can move a tree net out of a crowded channel between banks and round the end of the
+# bank row, which makes every register below it late. A tree net whose extracted wire exceeds 0.1 pF
+# and three times what its pins' half perimeter gives at 0.25 fF/um is taken for such a detour: its
+# driver becomes sg13g2_buf_16, and the net is routed again.
 proc detour_clock_drivers { } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
