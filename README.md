@@ -81,8 +81,9 @@ Each has its row in `signoff/pending`.
 
 Found and not removed:
 
-- The cell count is about 70% over the requirements' 31,000: 52,246 logic cells with two lanes, the
-  fewest of the supported lane counts (run record "Run 01: first synthesis and the lane count").
+- The cell count is about 70% over the requirements' 31,000: 52,287 logic cells with two lanes in
+  run r25, the fewest of the supported lane counts (run record "Run 01: first synthesis and the lane
+  count").
 - The model cannot give SEG_LATE or RANK_FULL across a step back of bx_id. It enters a segment when
   its seed is released, while the block counts the segments still in the lanes at the step as late,
   and it has no limit of 16 entries. The bx_step_back test therefore bounds SEG_LATE (4 to 68; 11 on
